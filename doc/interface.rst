@@ -18,30 +18,30 @@ The ports are listed in the following table. The first group sits on the north
 edge in the order shown, each bus with bit 0 westmost. The second group sits on
 the south edge.
 
-============== ===== ===== ========== ==============================================
-Port           Dir   Width Clock      Function
-============== ===== ===== ========== ==============================================
-``cl_data``    in    64    ``clk``    cluster or end-tag word (section 3)
-``cl_valid``   in    1     ``clk``    ``cl_data`` holds a word
-``cl_ready``   out   1     ``clk``    the block takes the word at this edge
-``seg_data``   out   64    ``clk``    segment word (section 8)
-``seg_valid``  out   1     ``clk``    ``seg_data`` holds a segment
-``seg_ready``  in    1     ``clk``    the receiver takes the segment at this edge
-``dec_data``   out   48    ``clk``    decision word (section 9)
-``dec_valid``  out   1     ``clk``    one-cycle pulse, no back-pressure
-``clk``        in    1     --         core clock, 1.0625 GHz
-``rst_n``      in    1     async      core reset, active low
-``ring_clk``   in    1     --         configuration ring clock, 100 MHz
-``ring_rst_n`` in    1     async      ring reset, active low
-``ring_en``    in    1     ring_clk   shift the ring by one bit
-``ring_update``in    1     ring_clk   copy the ring into the shadow register
-``ring_in``    in    1     ring_clk   ring serial input
-``ring_out``   out   1     ring_clk   ring serial output
-``scan_en``    in    1     --         scan shift enable, 0 in functional mode
-``test_mode``  in    1     --         bypasses the reset synchronizers, 0 in functional mode
-``scan_in``    in    8     --         scan chain inputs
-``scan_out``   out   8     --         scan chain outputs
-============== ===== ===== ========== ==============================================
+=============== ===== ===== ========== ==============================================
+Port            Dir   Width Clock      Function
+=============== ===== ===== ========== ==============================================
+``cl_data``     in    64    ``clk``    cluster or end-tag word (section 3)
+``cl_valid``    in    1     ``clk``    ``cl_data`` holds a word
+``cl_ready``    out   1     ``clk``    the block takes the word at this edge
+``seg_data``    out   64    ``clk``    segment word (section 8)
+``seg_valid``   out   1     ``clk``    ``seg_data`` holds a segment
+``seg_ready``   in    1     ``clk``    the receiver takes the segment at this edge
+``dec_data``    out   48    ``clk``    decision word (section 9)
+``dec_valid``   out   1     ``clk``    one-cycle pulse, no back-pressure
+``clk``         in    1     --         core clock, 1.0625 GHz
+``rst_n``       in    1     async      core reset, active low
+``ring_clk``    in    1     --         configuration ring clock, 100 MHz
+``ring_rst_n``  in    1     async      ring reset, active low
+``ring_en``     in    1     ring_clk   shift the ring by one bit
+``ring_update`` in    1     ring_clk   copy the ring into the shadow register
+``ring_in``     in    1     ring_clk   ring serial input
+``ring_out``    out   1     ring_clk   ring serial output
+``scan_en``     in    1     --         scan shift enable, 0 in functional mode
+``test_mode``   in    1     --         bypasses the reset synchronizers, 0 in functional mode
+``scan_in``     in    8     --         scan chain inputs
+``scan_out``    out   8     --         scan chain outputs
+=============== ===== ===== ========== ==============================================
 
 A transfer on a valid/ready pair happens at a rising ``clk`` edge at which
 both are high. ``cl_ready``, ``seg_valid``, ``seg_data``, ``dec_valid`` and
@@ -192,11 +192,15 @@ Words dropped in discard state (section 2.3) count towards no limit.
 4.1 Ring contents
 -----------------
 
-The ring is a 409-bit shift register ``ring[408:0]`` on ``ring_clk``. While
-``ring_en`` is high at a rising edge, ``ring`` shifts one place towards bit 408,
-``ring_in`` enters bit 0 and ``ring_out`` shows bit 408 (the bit that leaves).
-To load a configuration, bit 408 is sent first and bit 0 last, in 409 cycles
-with ``ring_en`` high. ``ring_out`` is registered: it shows ``ring[408]``.
+The ring is a 409-bit shift register ``ring[408:0]`` on ``ring_clk``.
+``ring_en``, ``ring_update`` and ``ring_in`` are registered on entry, so each
+acts at the ``ring_clk`` edge after the one at which it is sampled. A shift moves
+``ring`` one place towards bit 408 and takes the registered ``ring_in`` into
+bit 0. To load a configuration, ``ring_en`` is held high for 409 consecutive
+edges with bit 408 sent first and bit 0 last. ``ring_out`` is a register: at
+the edge of each shift it takes the bit that leaves ``ring[408]``, and at every
+other edge it takes the ``update_ignored`` status (section 4.3). An update and a
+shift at the same edge copy the ring as it was before that shift.
 
 The ring holds ten region entries and the frame limits in the layout of the
 following table. Region ``k`` (0 to 9) occupies bits ``39*k+38`` to ``39*k``.
@@ -253,9 +257,7 @@ reset. A core reset between steps 2 and 4 clears the acknowledge, so the same
 shadow is copied once more after the reset. A ring reset clears the request and
 never causes a copy.
 
-``update_ignored`` is readable as ``ring_out`` when ``ring_en`` is low: while
-``ring_en`` is low, ``ring_out`` shows ``update_ignored``; while it is high,
-``ring_out`` shows ``ring[408]``.
+``update_ignored`` is read on ``ring_out`` between shifts (section 4.1).
 
 4.4 Use of the configuration
 ----------------------------
@@ -265,7 +267,7 @@ word (a cluster or its end tag) leaves the input skid buffer. The search, the
 walk and the fit of that frame use only the slot's copy, whatever later updates
 do. An update acknowledged before a frame's first word is used by that frame.
 
-The region of a row ``ρ`` is the highest ``k`` with ``first_row[k] ≤ ρ``. If
+The region of a row ``ρ`` is the highest index ``k`` with ``first_row[k] ≤ ρ``. If
 no entry qualifies, the region is 0 and ``ρ`` is taken as ``first_row[0]``.
 
 5 Search
@@ -337,7 +339,7 @@ claims nothing.
 
 A walk of ``L`` clusters costs ``L + 1`` hops: one to start it and one to visit
 each cluster. An empty frame costs none. The walk of a frame stops after
-``hop_limit`` hops. If the process would need more hops, the frame is
+``hop_limit`` hops. If its walks would need more hops, the frame is
 *truncated* (decision flag ``truncated``), and:
 
 * if the last hop was a start, that walk is discarded;
@@ -478,8 +480,8 @@ two frames on one SRAM (slot hand-over)             never: a slot is free only a
 ``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both are
 1 and the block shifts eight chains (seven on ``clk``, one on ``ring_clk``) from
 ``scan_in[i]`` to ``scan_out[i]``. The scan flip-flops have only an inverted
-output, so each chain inverts an odd or even number of times as listed in
-``runs/``. Clock gates take ``scan_en`` on their test enable. The SRAM chip
+output, so each chain inverts an odd or even number of times, as listed in
+the Yambio-ZVT integration notes, section 8. Clock gates take ``scan_en`` on their test enable. The SRAM chip
 enables are low in shift mode, so memory contents survive a scan shift.
 Before scan insertion ``scan_out`` is driven low.
 
@@ -491,3 +493,7 @@ block takes one word per cycle. A frame of ``m`` clusters then costs ``m + 1``
 cycles with its end tag. Frames of 135 clusters or more, back to back, never
 meet the admission limit, because at most 17 end tags then fall in any 2,304
 cycles.
+
+Over a long run of frames back to back the walk sets the rate: a frame of ``m``
+clusters needs at least ``9m/8`` hops, one cycle each, and the next frame for
+the same slot waits at its first word until that walk has ended.

@@ -1,0 +1,268 @@
+.. ============================================================================
+.. integration.rst -- Yambio-ZVT notes for the chip top level
+.. ============================================================================
+
+============================
+Yambio-ZVT integration notes
+============================
+
+1 Block
+=======
+
+Yambio-ZVT is the z-vertex and event-time engine of the trigger processor ASIC,
+which carries three of them, one for each TPC sector pair that the chip serves.
+The sector merger abuts the whole north edge of each engine and feeds it
+clusters, and the decision of each engine crosses the die to the trigger
+combiner. The block is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC,
+with its pin order and slice script. Its ports and behaviour are defined in the
+Yambio-ZVT interface reference, and its structure and budgets in the Yambio-ZVT
+block specification.
+
+2 North edge
+============
+
+The sector merger abuts the whole north edge and owns the serial links of the
+chip. The cluster input, segment output and decision pins all sit on this edge,
+west to east in the bus order of the merger, each bus with bit 0 westmost. At
+the planned outline of 198 × 124 um they take the spans of the following table,
+with x measured from the west edge of the core. The positions in the hand-off
+LEF are the ones that bind.
+
+======= ===================================================== ======= ==============
+Order   Ports                                                 Pins    x (um)
+======= ===================================================== ======= ==============
+1       ``cl_data[0]`` to ``cl_data[63]``, ``cl_valid``,      66      4 to 100
+        ``cl_ready``
+2       ``seg_data[0]`` to ``seg_data[63]``, ``seg_valid``,   66      104 to 160
+        ``seg_ready``
+3       ``dec_data[0]`` to ``dec_data[47]``, ``dec_valid``    49      164 to 194
+======= ===================================================== ======= ==============
+
+The pins of the merger follow the same order, so that the buses run straight
+across the boundary. The cluster pins lie over the bit-sliced windows and fit
+accumulators of the block, which are placed in the bit order of the cluster
+word.
+
+3 Port budgets and loads
+========================
+
+3.1 Abutting ports
+------------------
+
+The budgets of the block count from the mean clock arrival at its registers
+(Yambio-ZVT block specification, section 5.6). For the merger they mean the
+conditions of the following table. Skew between the port registers of the merger
+and that mean arrival counts against these figures.
+
+================================ ======== ==========================================================
+Ports                            Block    The merger must
+================================ ======== ==========================================================
+``cl_data``, ``cl_valid``,       in       bring each signal to the pin within 380 ps of the clock
+``seg_ready``                             edge and change it no earlier than that edge, with a drive
+                                          no weaker than ``BUFx4_ASAP7_75t_L``
+``cl_ready``, ``seg_data``,      out      capture each signal within 380 ps from the pin, setup
+``seg_valid``                             included, with no hold time after the clock edge, and load
+                                          the pin with at most 5 fF
+================================ ======== ==========================================================
+
+``cl_ready`` and ``seg_valid`` come from registers, and no input of the block
+reaches an output without a register between them.
+
+3.2 Decision port
+-----------------
+
+``dec_data`` and ``dec_valid`` cross the die to the trigger combiner. The block
+drives them from registers against an output delay of 470 ps and a load of 20
+fF. The top buffers the route close to the pins so that each pin sees at most 20
+fF. The path from the pin to the register of the combiner, repeaters, wire,
+setup and clock skew included, must fit in 470 ps from the mean clock arrival of
+the block. ``dec_valid`` is a one-cycle pulse without back-pressure, so the
+combiner must take a decision in any cycle.
+
+3.3 South edge ports
+--------------------
+
+The south edge carries the clocks, the resets, the ring ports and the scan
+ports. The ring ports have 4.5 ns budgets against ``ring_clk``, and in shift
+mode every data port has 4.5 ns against the 10 ns clocks. Inputs are driven no
+weaker than ``BUFx4_ASAP7_75t_L`` and outputs carry at most 5 fF. ``rst_n`` and
+``ring_rst_n`` are asynchronous, and ``scan_en`` and ``test_mode`` are constant
+in each mode.
+
+4 Clocks
+========
+
+``clk`` enters on the south edge at the mouth of the follower channel (x 50 to
+80 at the planned outline), and ``ring_clk`` beside the ring pins. ``clk`` runs
+at 1.0625 GHz in functional mode and ``ring_clk`` at 100 MHz. The two are
+asynchronous and need no phase relation. In shift mode both run at 100 MHz.
+
+The block has its own clock tree from the ``clk`` pin. Because the port budgets
+count from the mean arrival of that tree at the registers, the top balances the
+clock of the port registers of the merger and of the combiner against that
+arrival. The insertion delay of the block at SS is [fill: clock_latency_ns of
+the full pass] ns.
+
+Both clocks must run while their resets are asserted (section 5).
+
+5 Resets
+========
+
+5.1 Reset inputs
+----------------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each passes a three-stage
+synchronizer in its own domain whose flip-flops have no asynchronous clear. Both
+edges of each reset are therefore synchronous (Yambio-ZVT interface reference,
+section 2.2). A reset can be asserted and released at any time relative to its
+clock, under these conditions:
+
+* A reset pulse must cover a rising edge of its clock, or it is not seen. The
+  core reset should be held for at least four core cycles, the shortest pulse
+  that the testbench applies.
+* The clock of the domain must run during reset, at power-up too.
+* The ports of the domain close two clock edges after the reset is sampled, and
+  the logic is reset one edge later.
+
+5.2 Core reset
+--------------
+
+After a core reset the input drops each word up to and including the next end
+tag, because the merger may still be sending the frame that the reset cut off.
+When the merger is reset together with the core, and at power-up, the merger
+must open with an end tag alone, which the block drops. Otherwise the first
+frame of the merger is lost. The first decision after the reset carries the
+``discarded`` flag, and the decision sequence restarts at 0.
+
+A core reset returns the working configuration to its defaults, while the ring
+keeps its contents. Once the core has left reset, the loader restores the loaded
+configuration with a new ``ring_update``, without shifting the ring again
+(section 6).
+
+5.3 Ring reset
+--------------
+
+A ring reset returns the ring and shadow registers to their defaults and leaves
+the configuration of the core as it is. It must not be asserted while an update
+is in flight, from ``ring_update`` until the request level falls, because the
+core may then copy a shadow register that is changing (Yambio-ZVT interface
+reference, section 2.4). The wait that the loader keeps after each
+``ring_update`` covers this (section 6). A request made while the core is in
+reset stays up until the core has left reset and served it, and the wait counts
+from then.
+
+5.4 Power-up
+------------
+
+At power-up the top brings the block into operation in these steps:
+
+#. Start both clocks, and hold ``rst_n`` and ``ring_rst_n`` low for at least
+   four cycles of their clocks.
+#. Release both resets.
+#. Load the ring and give ``ring_update`` (section 6).
+#. Let the merger send an end tag alone, and then its frames.
+
+Frames that begin before the update has been taken use the default
+configuration.
+
+6 Configuration ring
+====================
+
+The ring is a 409-bit shift register on ``ring_clk`` that holds ten region
+entries and the frame limits (Yambio-ZVT interface reference, section 4.1). A
+configuration is loaded in these steps:
+
+#. With ``ring_en`` high for 409 cycles of ``ring_clk``, send bits 408 down to
+   0 on ``ring_in``, bit 408 first.
+#. Lower ``ring_en`` and raise ``ring_update`` for one cycle.
+#. Wait at least ten ring cycles with the core out of reset before a ring
+   reset or another ``ring_update``.
+#. With ``ring_en`` low, read ``update_ignored`` on ``ring_out``.
+
+The wait in step 3 covers the whole handshake. The request falls within 4 ring
+cycles plus 8 core cycles of ``ring_update`` (Yambio-ZVT interface reference,
+section 2.4), and the acknowledge returns in no more time again, which is under
+ten ring cycles in all at the nominal clock rates.
+
+A 1 on ``ring_out`` in step 4 means that an update has been ignored since the
+last ring reset. The loader then gives a ring reset, which also clears the ring,
+and repeats the load. A full load between two updates takes 409 ring cycles, far
+longer than the handshake.
+
+The new configuration is used from the first word of the next frame
+(Yambio-ZVT interface reference, section 4.4).
+
+Where the rings of several engines are chained, ``ring_out`` to the next
+``ring_in``, the register behind each ``ring_out`` adds one stage per engine. A
+chain of N engines is then loaded with 410·N − 1 shifts. The 409 bits of the
+engine farthest down the chain go first, and each nearer engine follows with
+one filler bit and then its 409 bits. ``ring_en`` and ``ring_update`` are given
+to all engines in the same cycles, and ``update_ignored`` can be read only from
+the last engine of the chain.
+
+7 Power
+=======
+
+The block has its ``VDD`` and ``VSS`` pins on M9, on straps over the whole
+block, and the top feeds them from its own grid. Signals of the block use M1 to
+M7, and M8 and M9 carry its grid, so that no signal of the top crosses the
+block.
+
+The static drop limit is 3% per rail, 21 mV at 0.7 V. The drops of the block and
+of the chip add. The block is designed for at most 1.5% (10.5 mV) from its M9
+pins to its cells, and the grid of the chip, from its supply to those pins, may
+take the rest, 1.5% or 10.5 mV. A plain chip grid was estimated to drop 1.3 to
+2.7% at the power density of the block, 3.6 W/mm², which is more than this
+share. At the estimated current of 125 mA the share allows about 84 mΩ per rail
+from the supply to the block pins.
+
+The current estimate counts 5 mW per 256x64 SRAM and 9 mW per 256x128 SRAM, the
+fixed figures of the limits of the block, and an estimated 40 mW of logic
+(Yambio-ZVT block specification, section 8). The full pass gives [fill:
+power_mw] mW on the workload, and a drop of [fill: ir_drop_pct]% within the
+block.
+
+8 Scan and test
+===============
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, seven
+on ``clk`` and one on ``ring_clk``. No chain mixes clocks. The modes are given
+in the following table.
+
+=========== ============= =============== ============== ==============
+Mode        ``scan_en``   ``test_mode``   ``clk``        ``ring_clk``
+=========== ============= =============== ============== ==============
+functional  0             0               1.0625 GHz     100 MHz
+shift       1             1               100 MHz        100 MHz
+=========== ============= =============== ============== ==============
+
+``test_mode`` stays 1 between shifts, so that the reset pins act on the logic
+directly during capture. The scan flip-flops of the kit have only an inverted
+output, and each chain therefore inverts an odd or even number of times. The
+chains after scan insertion are listed in the following table, whose figures
+come from the scan insertion run.
+
+======= ============== ============== ==============
+Chain   Clock          Length         Inversions
+======= ============== ============== ==============
+0       pending        pending        pending
+1       pending        pending        pending
+2       pending        pending        pending
+3       pending        pending        pending
+4       pending        pending        pending
+5       pending        pending        pending
+6       pending        pending        pending
+7       pending        pending        pending
+======= ============== ============== ==============
+
+The SRAM chip enables are held low in shift mode to keep the memory contents
+through a shift. The SRAMs are not tested through scan, and the block contains
+no memory test logic.
+
+9 Static inputs
+===============
+
+In functional mode the top holds ``scan_en`` and ``test_mode`` at 0. They must
+not change while the block runs functionally, because both are timed as
+constants. They are changed only by the test controller of the chip, with the
+block in shift or capture.
