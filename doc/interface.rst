@@ -71,15 +71,21 @@ stage closes the domain's ports and the third stage resets its logic one cycle
 later. A low pulse on ``rst_n`` or ``ring_rst_n`` is seen only if it covers a
 rising edge of its clock, and the clock must run during reset.
 
-========================= =========================================================
-Event (core domain)       Effect
-========================= =========================================================
-``rst_n`` sampled low     after 2 edges ``cl_ready``, ``seg_valid`` and ``dec_valid``
-                          are low; after 3 edges all core logic is in reset
-``rst_n`` sampled high    after 2 edges the ports may open; after 3 edges the logic
-                          leaves reset; ``cl_ready`` rises at the earliest one edge
-                          after that
-========================= =========================================================
+The timing is given in the following table, with ``e`` the first ``clk`` edge
+at which ``rst_n`` is sampled low and ``h`` the first edge at which it is
+sampled high again. The ring domain behaves alike on ``ring_clk``.
+
+========================= ===============================================================
+Edge                      Effect
+========================= ===============================================================
+``e + 2``                 the port registers are cleared: from edge ``e + 3`` on,
+                          ``cl_ready``, ``seg_valid`` and ``dec_valid`` are sampled low;
+                          a word transferred at ``e + 2`` is lost with the reset
+``e + 3``                 all core logic is reset
+``h + 3``                 first edge at which the core logic runs; ``cl_ready`` can be
+                          high from here, so the first transfer is at ``h + 4`` at the
+                          earliest
+========================= ===============================================================
 
 In ``test_mode`` each synchronizer passes its reset input straight through,
 so that scan capture is controlled from the pins.
@@ -192,15 +198,16 @@ Words dropped in discard state (section 2.3) count towards no limit.
 4.1 Ring contents
 -----------------
 
-The ring is a 409-bit shift register ``ring[408:0]`` on ``ring_clk``.
-``ring_en``, ``ring_update`` and ``ring_in`` are registered on entry, so each
-acts at the ``ring_clk`` edge after the one at which it is sampled. A shift moves
-``ring`` one place towards bit 408 and takes the registered ``ring_in`` into
-bit 0. To load a configuration, ``ring_en`` is held high for 409 consecutive
-edges with bit 408 sent first and bit 0 last. ``ring_out`` is a register: at
-the edge of each shift it takes the bit that leaves ``ring[408]``, and at every
-other edge it takes the ``update_ignored`` status (section 4.3). An update and a
-shift at the same edge copy the ring as it was before that shift.
+The ring is a 409-bit shift register ``ring[408:0]`` on ``ring_clk``. At a
+rising edge that samples ``ring_en`` high, ``ring`` shifts one place towards bit
+408 and takes ``ring_in`` into bit 0. To load a configuration, ``ring_en`` is
+held high for 409 consecutive edges with bit 408 sent first and bit 0 last.
+``ring_out`` is a register: at the edge of each shift it takes the bit that
+leaves ``ring[408]``, and at every other edge it takes the ``update_ignored``
+status (section 4.3). An update and a shift at the same edge copy the ring as it
+was before that shift. The ring inputs drive only the enables of the ring,
+shadow and ``ring_out`` registers, which is enough at 100 MHz with 4.5 ns port
+budgets.
 
 The ring holds ten region entries and the frame limits in the layout of the
 following table. Region ``k`` (0 to 9) occupies bits ``39*k+38`` to ``39*k``.
