@@ -95,9 +95,15 @@ module zvt_histogram (
   assign read_count = read_word[16 * read_bin[1:0] +: 16];
   assign next_count = (read_count == 16'hffff) ? read_count : read_count + 16'd1;
 
+  // Constant part-selects per lane: Verilator misreads the negative-base
+  // part-select that Yosys writes for a variable one
   always_comb begin
-    write_word                           = read_word;
-    write_word[16 * read_bin[1:0] +: 16] = next_count;
+    write_word = read_word;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (read_bin[1:0] == 2'(lane)) begin
+        write_word[16 * lane +: 16] = next_count;
+      end
+    end
   end
 
   // Touched words, cleared by the token for the next frame
