@@ -1,0 +1,59 @@
+{
+  "top": "zvt",
+  "files": [
+    "rtl/zvt_sync.sv",
+    "rtl/zvt_reset_sync.sv",
+    "rtl/zvt_clock_gate.sv",
+    "rtl/zvt_sram_256x64.sv",
+    "rtl/zvt_sram_256x128.sv",
+    "rtl/zvt_ring.sv",
+    "rtl/zvt_config.sv",
+    "rtl/zvt_window.sv",
+    "rtl/zvt_search.sv",
+    "rtl/zvt_input.sv",
+    "rtl/zvt_linkwr.sv",
+    "rtl/zvt_follower.sv",
+    "rtl/zvt_divider.sv",
+    "rtl/zvt_fitter.sv",
+    "rtl/zvt_histogram.sv",
+    "rtl/zvt_segout.sv",
+    "rtl/zvt_decision.sv",
+    "rtl/zvt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "zvt_tb",
+    "files": ["tb/zvt_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=truncation",
+      "+test=ring_update",
+      "+test=seg_stall",
+      "+test=dense",
+      "+test=short_frames",
+      "+test=two_sided",
+      "+test=odd_even",
+      "+test=fit_regions"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/zvt_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/zvt_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_kcluster", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
