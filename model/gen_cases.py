@@ -22,6 +22,13 @@ ADMISSION_LIMIT   = 18
 SEARCH_DRAIN      = 24
 SLOT_RELEASE      = 16
 
+# Workload spacing after a walk
+WALK_OVERHEAD     = 6
+WALK_MARGIN       = 40
+
+# Hop limit of the track frames
+TRACK_HOPS        = 680
+
 DEFAULT = model.Config.default()
 
 
@@ -127,6 +134,37 @@ def short_track_frame(rng, config, blocks, sides=(0, 1), per_block=8, intercepts
                 slope = rng.randint(-16, 16) / 8
                 hits.extend(track(config, side, rows, pad, intercepts[side], slope, rng, 1))
     return arrange(hits, rng)
+
+
+def track_blocks(config, count, prefix, side=0, lanes=8, top=151):
+    # Three-row tracks, eight a row and a free row between blocks, below a
+    # row of prefix singles
+    hits = [Hit(side, top, 4 + 15 * lane, 3000) for lane in range(prefix)]
+    first = top - 2 if prefix else top
+    for number in range(count):
+        block, lane = divmod(number, lanes)
+        row = first - 4 * block
+        hits.extend(track(config, side, [row, row - 1, row - 2], 10 + 30 * lane, 5000 + 40 * block, 1))
+    return arrange(hits)
+
+
+def start_motifs(config, side, count, top=151):
+    # Sixteen clusters a motif, one motif every eight rows. The walk from
+    # index 14 ends at index 11 while index 10 is open and index 9 is
+    # claimed, so the next start is the second highest open index that the
+    # start search reports, and the two segments after it would swap if the
+    # search missed index 10.
+    columns = {"a": 20, "b": 60, "c": 100, "d": 140, "e": 180, "f": 230}
+    layout = ("f", "b", "abc", "abc", "ecad", "dc", "dc")
+    hits = []
+    for number in range(count):
+        first = top - 8 * number
+        for offset, names in enumerate(layout):
+            row = first - offset
+            for name in names:
+                time = 4000 + 300 * number + 8 * (first - row) + 40 * "abcdef".index(name)
+                hits.append(Hit(side, row, columns[name], time))
+    return arrange(hits)
 
 
 def walk_units(config, lengths, side=0, bottom_row=2, pad=100, intercept=6000, slope=1):
@@ -242,18 +280,49 @@ def decision_field(result, lsb, width):
 # Cases
 # -----------------------------------------------------------------------------
 
+def walk_hops(config, words):
+    frame = model.Frame(config)
+    for data in words:
+        frame.add(data)
+    return model.walk(frame, model.search(frame)).hops
+
+
 def case_workload():
     case = Case("workload", 101)
-    case.end_tag()
+    frames = []
     for _ in range(25):
         size = case.rng.randint(150, 400)
-        case.frame(event_frame(case.rng, DEFAULT, size))
+        frames.append(event_frame(case.rng, DEFAULT, size))
+
+    # A frame's slot is held until the walk of the frame two back has ended,
+    # and walks take about 9/8 hops a cluster, one after another. Frames sent
+    # back to back would therefore wait at their first word, and because
+    # cl_ready is registered the first one or two words are taken before that
+    # stall, so the wait would fall inside the span that cycles_per_kcluster
+    # measures. Each frame is held back by a WAIT until that walk has ended,
+    # from the model's hop counts: a walk starts once its end tag is in and
+    # the previous walk is over, and takes its hops plus WALK_OVERHEAD.
+    # WALK_MARGIN covers the end tag's way to the walk start and the slot
+    # release. The sustained figure counts these waits.
+    hops = [walk_hops(DEFAULT, words) for words in frames]
+    time = 0
+    walk_end = []
+    case.end_tag()
+    for number, words in enumerate(frames):
+        if number >= 2 and walk_end[number - 2] > time:
+            case.wait(walk_end[number - 2] - time)
+            time = walk_end[number - 2]
+        case.frame(words)
+        time += len(words) + 1
+        previous = walk_end[-1] if walk_end else 0
+        walk_end.append(max(time + WALK_MARGIN, previous) + hops[number] + WALK_OVERHEAD)
     case.finish()
 
     frames = decided(case)
     require(len(frames) == 25, case, "25 decided frames")
     require(all(result.largest_window <= 8 for result in frames), case, "light windows")
     require(not any(result.walk.truncated for result in frames), case, "no truncation")
+    require([result.walk.hops for result in frames] == hops, case, "hop counts")
     return case
 
 
@@ -372,6 +441,7 @@ def case_truncation():
     case = Case("truncation", 104)
     limited = replace(DEFAULT, hop_limit=40)
     single = replace(DEFAULT, hop_limit=1)
+    tracks = replace(DEFAULT, hop_limit=TRACK_HOPS)
 
     case.end_tag()
 
@@ -395,6 +465,17 @@ def case_truncation():
                 hits.append(Hit(side, row, 10 + 30 * lane, 4000 + 10 * block))
     case.frame(arrange(hits), note="singles")
 
+    # One pair in place of two singles needs 1,025 hops, one beyond the limit
+    hits = [hit for hit in hits if (hit.side, hit.row, hit.pad) != (0, 151, 10)]
+    hits.append(Hit(0, 150, 10, 4010))
+    case.frame(arrange(hits), note="one beyond")
+
+    # Start order after a walk, at sixteen places a side
+    hits = []
+    for side in (0, 1):
+        hits += start_motifs(DEFAULT, side, 16)
+    case.frame(hits, note="start order")
+
     # Hop limit 40, units listed in walk order
     case.ring(limited)
     designs = (
@@ -412,29 +493,54 @@ def case_truncation():
     # Walks of eight: a track of 11 rows splits into 8 and 3
     case.frame(walk_units(limited, [11, 11, 5]), note="eight")
 
+    # Frames of three-row tracks at exactly their hop limit, each shifted by
+    # a row of singles, so that the middle clusters, whose claims wait for
+    # the third, take every index from 8 to 499 between them
+    case.ring(tracks)
+    for prefix in (0, 8, 16):
+        count = (TRACK_HOPS - 2 * prefix) // 4
+        case.frame(track_blocks(tracks, count, prefix), note=f"tracks {prefix}")
+    words = track_blocks(tracks, (TRACK_HOPS - 4) // 4, 0)
+    words += arrange(track(tracks, 0, [60, 59], 10, 5000, 1))
+    case.frame(words, note="tracks beyond")
+
     case.ring(single)
     case.frame(walk_units(single, [3]), note="limit 1")
     case.frame([], note="empty")
     case.finish()
 
     outcomes = {
-        "pairs":   (True, "between"),
-        "singles": (False, None),
-        "exact":   (False, None),
-        "between": (True, "between"),
-        "start":   (True, "start"),
-        "cut 5":   (True, 5),
-        "cut 3":   (True, 3),
-        "cut 2":   (True, 2),
-        "cut 1":   (True, 1),
-        "limit 1": (True, "start"),
-        "empty":   (False, None),
+        "pairs":         (True, "between"),
+        "singles":       (False, None),
+        "one beyond":    (True, "start"),
+        "tracks 0":      (False, None),
+        "tracks 8":      (False, None),
+        "tracks 16":     (False, None),
+        "tracks beyond": (True, 2),
+        "exact":         (False, None),
+        "between":       (True, "between"),
+        "start":         (True, "start"),
+        "cut 5":         (True, 5),
+        "cut 3":         (True, 3),
+        "cut 2":         (True, 2),
+        "cut 1":         (True, 1),
+        "limit 1":       (True, "start"),
+        "empty":         (False, None),
     }
     for note, wanted in outcomes.items():
         walked = case.result(note).walk
         require((walked.truncated, walked.stop) == wanted, case,
                 f"{note}: {walked.truncated, walked.stop} instead of {wanted}")
     require(case.result("singles").walk.hops == 1024, case, "singles need 1,024 hops")
+    starts = [segment.walk.path[0] for segment in case.result("start order").segments]
+    wanted = [16 * place + offset for place in reversed(range(32)) for offset in (15, 14, 10, 6)]
+    require(starts == wanted, case, "start order: W0, W, then the open cluster beside W's end")
+    middles = set()
+    for prefix in (0, 8, 16):
+        result = case.result(f"tracks {prefix}")
+        require(result.walk.hops == TRACK_HOPS, case, f"tracks {prefix}: exactly at the limit")
+        middles |= {segment.walk.path[1] for segment in result.segments}
+    require(middles >= set(range(8, 500)), case, "middle clusters at indices 8 to 499")
     cut = case.result("cut 5").segments[-1]
     require(cut.walk.cut and len(cut.walk.path) == 5, case, "five-point cut segment")
     eight = [len(segment.walk.path) for segment in case.result("eight").segments]
@@ -540,6 +646,16 @@ def bundle(rng, config, side, top, rows, width, pad, intercept):
     return hits
 
 
+def filled_bundle(rng, config, side, top, rows, fillers, width, intercept):
+    # Flat tracks five pads apart come first in each row, so the bundle's
+    # entries fall across two candidate sets and its best four are merged
+    hits = []
+    rows_used = list(range(top, top - rows, -1))
+    for lane in range(fillers):
+        hits.extend(track(config, side, rows_used, 140 + 5 * lane, intercept - 2000, 0))
+    return hits + bundle(rng, config, side, top, rows, width, 40, intercept)
+
+
 def window_sizes(config, side, top, sizes, intercept):
     # Flat tracks eight pads apart, one group per size
     hits = []
@@ -547,6 +663,50 @@ def window_sizes(config, side, top, sizes, intercept):
         for lane in range(size):
             hits.append(Hit(side, top - number, 4 + 8 * lane, intercept + 2 * lane))
     return hits
+
+
+def edge_block(config, side, top, kind, beyond, sign):
+    # Twelve columns, one per lane, each a window entry linked to the row
+    # above and a probe at the window's edge or beyond it. Columns are 19
+    # pads apart, and 1,150 time units apart for the pad tests.
+    region = config.regions[config.region_of(top - 2)[0]]
+    hits = []
+    for lane in range(12):
+        pad = 20 + 19 * lane
+        time = 7000 if kind == "time" else 1000 + 1150 * lane
+        hits.append(Hit(side, top, pad, time))
+        hits.append(Hit(side, top - 1, pad, time))
+        if kind == "time":
+            time += sign * (region.time_window + beyond)
+        else:
+            pad += sign * (region.pad_window + beyond)
+        hits.append(Hit(side, top - 2, pad, time))
+        sign = -sign
+    return hits
+
+
+def edge_frames(config, tests):
+    # Blocks of four rows, four to a region a side, twelve to a frame
+    frames = []
+    for first in range(0, len(tests), 12):
+        hits = []
+        slots = {}
+        for region, kind, beyond, sign in tests[first:first + 12]:
+            side, used = divmod(slots.get(region, 0), 4)
+            slots[region] = slots.get(region, 0) + 1
+            top = config.regions[region].first_row + 15 - 4 * used
+            hits += edge_block(config, side, top, kind, beyond, sign)
+        frames.append(arrange(hits))
+    return frames
+
+
+def edge_config():
+    # Window values with their bits set and clear in turn
+    time_windows = (64, 341, 682, 1023, 0, 1, 127, 512, 255, 1000)
+    pad_windows = (2, 5, 10, 15, 0, 1, 7, 8, 3, 12)
+    regions = tuple(replace(region, pad_window=pad, time_window=time)
+                    for region, pad, time in zip(DEFAULT.regions, pad_windows, time_windows))
+    return model.Config(regions)
 
 
 def link_ranks(result):
@@ -602,10 +762,47 @@ def case_dense():
 
     case.frame(dense_frame(rng, DEFAULT, 8, 40, side=1, top=90), note="side c")
 
+    # Bundles behind 5 to 13 other tracks in each row, so that a probe's
+    # matches span two candidate sets and its links come from their merge
+    for number, (fills, rows) in enumerate((((6, 9), 8), ((10, 12), 7), ((5, 8, 11), 5))):
+        hits = []
+        for place, fillers in enumerate(fills):
+            top = 151 - (rows + 2) * place
+            hits += filled_bundle(rng, DEFAULT, 0, top, rows, fillers, 7, 5000 + 500 * place)
+            hits += filled_bundle(rng, DEFAULT, 1, top, rows, fillers + 1, 6, 8000 - 500 * place)
+        case.frame(arrange(hits), note=f"merged {number}")
+
+    # Differences at each window edge and one and two beyond it, in every
+    # lane, under the defaults and under windows that differ by region
+    default_tests = []
+    for beyond in (0, 1, 2):
+        for kind in ("time", "pad"):
+            for sign in (1, -1):
+                default_tests.append((len(default_tests) % 10, kind, beyond, sign))
+    case.frame(*edge_frames(DEFAULT, default_tests), note="default edges")
+
     case.ring(small)
     case.frame(dense_frame(rng, small, 6, 30, duplicates=0), note="small limit")
     case.frame(event_frame(rng, small, 90))
+
+    edges = edge_config()
+    case.ring(edges)
+    tests = [(region, kind, beyond, 1 - 2 * (beyond % 2))
+             for region in range(10)
+             for kind in ("time", "pad")
+             for beyond in (0, 1, 2)]
+    for number, words in enumerate(edge_frames(edges, tests)):
+        case.frame(words, note=f"edges {number}")
     case.finish()
+
+    # Each column links its window row, and its probe only at the edge
+    for note, frame_tests in [("default edges", default_tests)] + [
+            (f"edges {number}", tests[12 * number:12 * number + 12]) for number in range(5)]:
+        result = case.result(note)
+        at_edge = 12 * sum(1 for test in frame_tests if test[2] == 0)
+        linked = sum(1 for links in result.links if links)
+        require(linked == 12 * len(frame_tests) + at_edge and len(result.segments) == at_edge,
+                case, f"{note}: {linked} links, {len(result.segments)} segments")
 
     require(case.result("thirty").largest_window >= 30, case, "windows of 30")
     require(case.result("overflow").frame.cluster_drops == 7, case, "48 per group")
@@ -813,11 +1010,18 @@ def unsorted_config():
     return model.Config(tuple(regions))
 
 
+def high_config():
+    # Every region starts at row 128 or above, twelve rows apart
+    regions = tuple(model.Region(128 + 12 * k, 300 + 350 * k, 3 + 3 * k, 2, 64) for k in range(10))
+    return model.Config(regions)
+
+
 def case_fit_regions():
     case = Case("fit_regions", 111)
     rng = case.rng
     regions = region_config()
     shuffled = unsorted_config()
+    high = high_config()
 
     case.end_tag()
     case.ring(regions)
@@ -884,6 +1088,16 @@ def case_fit_regions():
     hits += track(shuffled, 1, [60, 59, 58, 57], 30, 7000, 1)
     case.frame(arrange(hits), note="unsorted")
     case.frame(event_frame(rng, shuffled, 240))
+
+    # Regions from row 128 up, with rows 152 to 255 taken as given
+    case.ring(high)
+    hits = []
+    for k, region in enumerate(high.regions):
+        rows = list(range(region.first_row + 5, region.first_row + 1, -1))
+        hits += track(high, 0, rows, 20 + 22 * k, 2000 + 500 * k, 1)
+        hits += track(high, 1, rows[:3], 30 + 22 * k, 12000 - 300 * k, -1)
+    hits += track(high, 0, [100, 99, 98], 240, 5000, 1)
+    case.frame(arrange(hits), note="high rows")
     case.finish()
 
     def crosses(result, segment):
@@ -909,6 +1123,10 @@ def case_fit_regions():
     require(decision_field(case.result("many misses"), 39, 6) == 63, case, "misses saturate")
     unsorted = case.result("unsorted")
     require(unsorted.frame.config.region_of(150)[0] == 9, case, "highest region wins")
+    high_rows = case.result("high rows")
+    voted = {high.region_of(high_rows.frame.clusters[segment.walk.path[0]].row)[0]
+             for segment in high_rows.segments if segment.fit.voted}
+    require(voted == set(range(10)), case, f"votes from regions {sorted(voted)}")
     return case
 
 
