@@ -1260,7 +1260,7 @@ def write_case(case, directory, lanes):
 
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
-    parser.add_argument("--lanes", type=int, default=12,
+    parser.add_argument("--lanes", type=int, default=8,
                         help="search lanes; larger windows mark a frame as stalling")
     default_directory = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser.add_argument("--out", default=default_directory, help="output folder")

@@ -5,7 +5,7 @@
 `default_nettype none
 
 module zvt #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   // cluster stream
   input  logic [63:0] cl_data,

@@ -5,7 +5,7 @@
 `default_nettype none
 
 module zvt_search #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic                clk,
   input  logic                reset,
