@@ -172,9 +172,10 @@ the parts of the block that grow with ``LANES``. Each window entry drives only
 the lane that tests it, through a small set mux.
 
 ``LANES`` is chosen after trial synthesis as the value within 8 to 16 that comes
-nearest 50,000 placed cells. Trial synthesis at ``LANES`` = 12 gave [fill:
-cells] cells. ``LANES`` is set to [fill: value], and the block then synthesizes
-to [fill: cells] cells.
+nearest 50,000 placed cells. Trial synthesis at ``LANES`` = 12 gave 54,075
+cells and 53,635 placed cells without taps. ``LANES`` is set to 8, and the block
+then synthesizes to 51,387 cells, the nearest to 50,000 of the legal values
+(runs/lanes.rst).
 
 4 Clocks and modes
 ==================

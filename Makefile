@@ -1,0 +1,202 @@
+# ==============================================================================
+# Makefile  Yambio-ZVT build from RTL to layout
+# ==============================================================================
+
+# A stage reruns only when the hash of its inputs differs from its stamp,
+# because a checkout gives every file a new date.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   := 8
+RTL         ?= $(sort $(wildcard rtl/*.sv))
+
+# Scan insertion is left out (ZVT_SCAN=0) only for a trial on a partial netlist
+ZVT_SCAN    ?= 1
+
+BUILD       := build/flow
+WORK_HOME   := $(CURDIR)/$(BUILD)
+RESULTS     := $(BUILD)/results/asap7/zvt/base
+STAMPS      := $(BUILD)/stamps
+
+SDC_FUNC    := constraints/zvt_func.sdc
+
+# ------------------------------------------------------------------------------
+# Cells barred from mapping and repair
+# ------------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQNx* for the swap to SDFH*.
+# The platform's config overwrites DONT_USE_CELLS, so it goes on the command line.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# Synthesis maps neither scan flops nor clock gates, and LVT alone. Repair may
+# then size the swapped scan flops and the clock gates, and take SLVT.
+DONT_USE_SYNTH := $(DONT_USE) SDF* ICG* *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK_HOME) \
+       NUM_CORES=$(NUM_CORES) \
+       VERILOG_FILES="$(abspath $(RTL))" \
+       ZVT_SCAN=$(ZVT_SCAN)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+TOOLS_VERSION = yosys -V; openroad -version
+
+SYNTH_INPUTS     = $(RTL)
+FLOORPLAN_INPUTS = $(SDC_FUNC) flow/floorplan.tcl flow/floorplan_post.tcl flow/pins.tcl \
+                   flow/macros.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+PLACE_INPUTS     = flow/place_pre.tcl flow/place_post.tcl flow/detail_place_pre.tcl \
+                   flow/detail_place_post.tcl flow/slices.tcl \
+                   $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS       = flow/cts_post.tcl flow/slices.tcl $(SDC_FUNC)
+ROUTE_INPUTS     =
+FINAL_INPUTS     = flow/final_pre.tcl
+
+# One section of flow/config.mk and the Design section, less comments and spacing
+config_section = awk -v want='$(1)' \
+  '/^\# ----------+$$/ { rule = 1; next } \
+   rule && /^\# [A-Z]/ { section = substr($$0, 3); rule = 0; next } \
+   { rule = 0 } \
+   /^\#/ || NF == 0 { next } \
+   section == "" || section == "Design" || section == want { $$1 = $$1; print }' flow/config.mk
+
+# $(1) stage, $(2) config section, $(3) stage before, $(4) input files, $(5) ORFS targets,
+# $(6) database, $(7) cells barred, $(8) commands run ahead of ORFS
+define run_stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { $(TOOLS_VERSION); \
+	            $(call config_section,$(2)); \
+	            echo 'DONT_USE_CELLS=$(7) ZVT_SCAN=$(ZVT_SCAN)'; \
+	            for file in $(4); do echo "== $$file"; cat "$$file"; done; \
+	            $(if $(3),cat $(STAMPS)/$(3);) } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(STAMPS)/$(1) ] && [ -f $(RESULTS)/$(6) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, $(RESULTS)/$(6) kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  echo "$(1): running, log in $(BUILD)/$(1).log"; \
+	  $(8) \
+	  $(ORFS) DONT_USE_CELLS='$(7)' $(5) > $(BUILD)/$(1).log 2>&1 \
+	    || { tail -n 40 $(BUILD)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
+	  minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	  echo "$(1) $$minutes min $$(date -u +%FT%TZ)" >> $(BUILD)/times.txt; \
+	  echo "$(1): done in $$minutes min, $(RESULTS)/$(6)"; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts route final
+
+synth:
+	@test -n "$(RTL)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	$(call run_stage,synth,Synthesis,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb,$(DONT_USE_SYNTH),)
+
+# The synthesized database carries the SDC, so the SDC is loaded into it again here
+# instead of rerunning Yosys for a constraint change.
+floorplan: synth
+	$(call run_stage,floorplan,Floorplan,synth,$(FLOORPLAN_INPUTS),do-1_synth do-floorplan,2_floorplan.odb,$(DONT_USE),cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc &&)
+
+place: floorplan
+	$(call run_stage,place,Placement,floorplan,$(PLACE_INPUTS),do-place,3_place.odb,$(DONT_USE),)
+
+cts: place
+	$(call run_stage,cts,Clock tree,place,$(CTS_INPUTS),do-cts,4_cts.odb,$(DONT_USE),)
+
+route: cts
+	$(call run_stage,route,Routing,cts,$(ROUTE_INPUTS),do-route,5_route.odb,$(DONT_USE),)
+
+final: route
+	$(call run_stage,final,Finishing,route,$(FINAL_INPUTS),do-finish,6_final.odb,$(DONT_USE),)
+
+# ------------------------------------------------------------------------------
+# Checks on the placed design
+# ------------------------------------------------------------------------------
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply, from the tools' own reports.
+.PHONY: place-check
+place-check: place
+	@mkdir -p $(BUILD)/check
+	@slow="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	fast="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"; \
+	status=0; \
+	for mode in func shift; do \
+	  log=$(BUILD)/check/place_check_$$mode.log; \
+	  ZVT_ODB=$(RESULTS)/3_place.odb ZVT_MODE=$$mode ZVT_SDC=constraints/zvt_$$mode.sdc \
+	  ZVT_SLOW_LIBS="$$slow" ZVT_FAST_LIBS="$$fast" \
+	    openroad -no_splash -threads $(NUM_CORES) -exit flow/place_check.tcl > $$log 2>&1 || status=1; \
+	  awk '/^FAIL/ { shown = 1; print; next } shown && /^  / { print; next } { shown = 0 } /^place-check/' $$log; \
+	  grep -q '^place-check' $$log || { echo "place-check: $$mode did not run, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Floorplan and placement pictures for review
+.PHONY: pictures
+pictures: place
+	@mkdir -p $(BUILD)/pictures
+	@for stage in 2_floorplan 3_3_place_gp 3_place; do \
+	  ( cd $(BUILD)/pictures && \
+	    ZVT_DATABASE=$(CURDIR)/$(RESULTS)/$$stage.odb ZVT_PICTURE=$$stage QT_QPA_PLATFORM=offscreen \
+	      openroad -no_splash -gui -exit $(CURDIR)/flow/pictures.tcl > $$stage.log 2>&1 ) \
+	    || { echo "pictures: $$stage failed, see $(BUILD)/pictures/$$stage.log"; exit 1; }; \
+	done; \
+	ls $(BUILD)/pictures/*.png
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Bench, own checks and continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/zvt.toml
+SIGNOFF_JOBS   := 4
+FLOORPLAN_RUN   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+.PHONY: cases bench mutants coverage check-floorplan check-floorplan-fault early ci
+
+# The committed cases must equal what the model generates now
+cases:
+	python3 model/zvt_model.py --selftest
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
+	diff -r tests/cases $(BUILD)/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+check-floorplan: place
+	ZVT_ODB=$(CURDIR)/$(RESULTS)/3_place.odb $(FLOORPLAN_RUN)
+
+# The floorplan check must fail on a copy of the database with one SRAM mirrored
+check-floorplan-fault: place
+	@mkdir -p $(BUILD)/fault
+	cp $(RESULTS)/3_place.odb $(BUILD)/fault/3_place.odb
+	ZVT_ODB=$(BUILD)/fault/3_place.odb openroad -no_splash -exit tests/faults/mirror_sram.tcl
+	@if ZVT_ODB=$(CURDIR)/$(BUILD)/fault/3_place.odb $(FLOORPLAN_RUN) > $(BUILD)/fault/check.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a mirrored SRAM"; exit 1; \
+	fi
+	@grep 'FAIL  macro_orientation' $(BUILD)/fault/check.log \
+	  || { echo "check-floorplan-fault: no orientation failure, see $(BUILD)/fault/check.log"; exit 1; }
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+ci: cases bench mutants coverage place-check check-floorplan check-floorplan-fault early

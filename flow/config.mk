@@ -1,0 +1,109 @@
+# ==============================================================================
+# config.mk  OpenROAD-flow-scripts settings for zvt
+# ==============================================================================
+
+# The Makefile reruns a stage when the Design section or the stage's own
+# section below changes, so each setting stands under the stage that reads it
+# first.
+
+ZVT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ZVT_FLOW := $(ZVT_ROOT)/flow
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME         = zvt
+export DESIGN_NICKNAME     = zvt
+export PLATFORM            = asap7
+
+export VERILOG_FILES      ?= $(sort $(wildcard $(ZVT_ROOT)/rtl/*.sv))
+export SDC_FILE           ?= $(ZVT_ROOT)/constraints/zvt_func.sdc
+
+# The flow clears SDC_FILE after the floorplan; the tree stage reads this one
+export ZVT_SDC             = $(SDC_FILE)
+
+# Flops and clock buffers take the first flavour
+export ASAP7_USE_VT        = LVT SLVT
+
+# SRAMs
+ZVT_FAKERAM_LEFS           = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                             $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+ZVT_FAKERAM_LIBS           = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS    += $(ZVT_FAKERAM_LEFS)
+export ADDITIONAL_LIBS    += $(ZVT_FAKERAM_LIBS)
+
+# Synthesis maps at the slow corner; repair works on both. The fakeram views
+# are typical only, so the same view serves both corners.
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ZVT_FAKERAM_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ZVT_FAKERAM_LIBS)
+
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Arithmetic is left to the flow's ABC script, which maps for delay, without
+# the stock FAx1/HAxp5 adder map or the ABC pass inside Yosys's own script.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the synthesized area
+export ZVT_UTILIZATION        = 53
+export ZVT_ASPECT             = 1.6
+export ZVT_CORE_MARGIN        = 2.16
+
+export PRE_FLOORPLAN_TCL      = $(ZVT_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(ZVT_FLOW)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL    = $(ZVT_FLOW)/macros.tcl
+export PDN_TCL                = $(ZVT_FLOW)/pdn.tcl
+
+# Keep-out between the SRAMs and the rows, as the plan's 2 um gaps
+export MACRO_ROWS_HALO_X      = 2
+export MACRO_ROWS_HALO_Y      = 2
+
+# Routing layers; M8 and M9 carry supply only
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_TCL   = $(ZVT_FLOW)/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL  = $(ZVT_FLOW)/place_post.tcl
+export PRE_DETAIL_PLACE_TCL   = $(ZVT_FLOW)/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL  = $(ZVT_FLOW)/detail_place_post.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the SDC is read again after CTS
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ZVT_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(ZVT_FLOW)/final_pre.tcl
