@@ -170,6 +170,7 @@ FLOORPLAN_RUN   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 cases:
 	python3 model/zvt_model.py --selftest
 	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)
 	python3 model/gen_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
 	diff -r tests/cases $(BUILD)/cases
 
