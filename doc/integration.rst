@@ -262,7 +262,7 @@ no memory test logic.
 9 Static inputs
 ===============
 
-In functional mode the top holds ``scan_en`` and ``test_mode`` at 0. They must
-not change while the block runs functionally, because both are timed as
-constants. They are changed only by the test controller of the chip, with the
+In functional mode the top holds ``scan_en``, ``test_mode`` and ``scan_in`` at
+0. They must not change while the block runs functionally, because all three
+are timed as constants in the block's ``func`` constraints. They are changed only by the test controller of the chip, with the
 block in shift or capture.

@@ -490,8 +490,9 @@ for 53% starting utilization. At 12 lanes the estimated 50,000 cells take about
 recomputed from the trial synthesis at the same utilization and aspect ratio and
 is fixed at RTL freeze, when it joins the limits of the specification.
 
-The fixed core outline is [fill: width] × [fill: height] um, for [fill: cells]
-synthesized cells.
+The trial synthesis at 8 lanes (13,916 um² of cells) gives a core of
+206.0 × 128.8 um and a die of 210.3 × 133.1 um. The outline is fixed from it
+at RTL freeze.
 
 7.2 Regions
 -----------

@@ -12,11 +12,51 @@ tag. It holds eight SRAM macros and about 51,000 placed cells.
 
 ## Targets and results
 
-FIGURES_TABLE
+The targets of the specification are compared with the measured results in
+the following table. Every figure names the run that gave it. Timing is from the
+trial placement, before the clock tree, with ideal clocks and placement
+parasitics; figures that rest on the abstract fakeram views of the SRAMs are
+estimates.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Core clock, setup at SS, `func` | 941 ps, WNS at least 0 (trial: within 5%, -47 ps) | WNS +7.0 ps, TNS 0 (estimate) | T3, runs/trial.rst |
+| Hold at FF | no violation | not timed yet (needs the clock tree) | open |
+| Placed cells | about 50,000 | 50,780 (`LANES` = 8) | T3, runs/lanes.rst |
+| Starting utilization | 53% | 53.0% | T3, `make check-floorplan` |
+| Outline | about 1.6:1, long edge north | core 206.0 x 128.8 um | T3 |
+| SLVT share | at most 28% of cells | 0.7% | T3 |
+| Within-frame throughput | at most 1,000 cycles per 1,000 clusters | 1,000 | bench, `test=workload` |
+| Sustained throughput, waits included | reported | 1,300 cycles per 1,000 clusters | bench, `test=workload` |
+| Decision latency | exactly 2,304 cycles | 2,304 in every run | bench, all runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 80% | `make mutants` |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make coverage` |
+| Static IR drop | at most 3% (block's own design share 1.5%) | not measured yet | open |
+| Sliced registers | within 2 um of their sites after routing | 7 of 2,321 moved after resizing; not routed yet | T3 |
 
 ## Status
 
-STATUS_TEXT
+The RTL of every unit is written at full size, the testbench passes all
+eleven runs on it, and the design is placed at full size at 941 ps with setup
+met at the slow corner before the clock tree (runs/trial.rst). Continuous
+integration checks the bench, mutants and coverage, and the placed design's
+constraints, floorplan and scan chains.
+
+Closed: specification, interface reference, reference model, RTL at
+`LANES` = 8, testbench, constraints for both modes, floorplan with SRAM
+placement, pin order, slice placement and power grid, scan insertion with eight
+chains, placed timing of the trial.
+
+Open: the clock tree, routing, GDS and a whole `signoff run` in both modes and
+at both corners; hold at the fast corner; IR drop and power; the scan shift
+simulation and the four-state reset simulation on the final netlist; the RTL
+freeze. The sustained rate of frames sent back to back is paced by the walk (a
+walk of L clusters costs L + 1 cycles), at 1,300 cycles per 1,000 clusters on
+the workload; the specification's section on throughput gives the reason.
+
+The design is one flat level, so its sign-off timing is already flat. The
+design is not signed off: only `SIGNOFF PASS` from the installed `signoff`
+command signs it off, and no whole run has been made yet.
 
 ## Use
 
