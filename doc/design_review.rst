@@ -65,17 +65,20 @@ R8      A core reset at cluster 200 of 400. The      high     After a core reset
         and the end tag, and the block answers them           next decision carries the discarded flag
         as a frame.                                           (section 2.3).
 R9      An empty frame, or one without a walk of     high     An end-of-frame token forms the decision       ``test=odd_even`` (empty frames,
-        three rows, has no last vote, so no decision          whatever the votes, resets the peaks, clears   one-sided frames, votes of
-        is formed. A side without votes keeps its             the touched bits and blocks forwarding. Each   consecutive frames to one word)
-        old peak, and a forward across the frame              side has a no-peak bit (section 9).
-        boundary carries a count of frame N into
-        frame N+1.
+        three rows, has no last vote, so no decision          whatever the votes, resets the peaks and       one-sided frames, votes of
+        is formed. A side without votes keeps its             clears the touched bits. Votes of one side     consecutive frames to one word)
+        old peak, and a forward across the frame              come at least four cycles apart, after the
+        boundary carries a count of frame N into              write of the one before, so no forwarding
+        frame N+1.                                            exists to cross a frame boundary (asserted in
+                                                              the RTL). Each side has a no-peak bit
+                                                              (section 9).
 R10     The hop loop has 941 − 240 − 55 − 28 = 618   high     Claim blocks are prefetched at the block       placed timing of the trial run,
-        ps, or 589 ps of library delay under the 5%           fields of the link record, so each lookup is   runs/trial.rst
-        derate. With 512:1 claim lookups it takes             64:1 plus 2:1. The loop may use SLVT, hold
-        about 645 ps in LVT, and hold buffers on its          delay goes ahead of the address mux, and the
-        address net would add 50 to 80 ps.                    link SRAM clocks are balanced (block
-                                                              specification, sections 5.1 and 5.2).
+        ps, or 589 ps of library delay under the 5%           fields of the link record, so each lookup is   runs/trial.rst: the loop is the
+        derate. With 512:1 claim lookups it takes             64:1 plus 2:1. The loop may use SLVT, hold     worst path, -101 ps in LVT and
+        about 645 ps in LVT, and hold buffers on its          delay goes ahead of the address mux, and the   +7 ps after setup repair with SLVT
+        address net would add 50 to 80 ps.                    link SRAM clocks are balanced (block           at placement; hold and the SRAM
+                                                              specification, sections 5.1 and 5.2).          clock balance are pending: full
+                                                                                                             pass
 R11     Fed at its own M9 pins, the block sees only  medium   The block is designed for at most 1.5% of its  pending: full pass (IR drop
         its own drop, while the chip grid adds 1.3            own drop, with M8 straps at 10 um or less over against 1.5%)
         to 2.7% at 3.6 W/mm². Link SRAM current in            the SRAMs. The Yambio-ZVT integration notes,
