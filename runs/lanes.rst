@@ -2,9 +2,9 @@
 .. lanes.rst -- choice of the search lane count
 .. ============================================================================
 
-================================
+=================================
 Search lanes from trial synthesis
-================================
+=================================
 
 The number of search lanes is the block's sizing parameter. It is set, within
 8 to 16, to the value whose placed design comes nearest 50,000 cells. The first
