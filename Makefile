@@ -201,3 +201,21 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
 
 ci: cases bench mutants coverage place-check check-floorplan check-floorplan-fault early
+
+# ------------------------------------------------------------------------------
+# Own checks on a flow database (ZVT_ODB, default the placed one)
+# ------------------------------------------------------------------------------
+
+.PHONY: check-slvt check-slices check-scan check-reset
+
+check-slvt:
+	openroad -no_splash -threads 4 -exit scripts/slvt_share.tcl
+
+check-slices:
+	openroad -no_splash -threads 4 -exit scripts/slice_displacement.tcl
+
+check-scan:
+	scripts/scan_shift.sh
+
+check-reset:
+	scripts/reset_xcheck.sh
