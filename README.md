@@ -25,14 +25,16 @@ estimates.
 | Placed cells | about 50,000 | 50,780 (`LANES` = 8) | T3, runs/lanes.rst |
 | Starting utilization | 53% | 53.0% | T3, `make check-floorplan` |
 | Outline | about 1.6:1, long edge north | core 206.0 x 128.8 um | T3 |
-| SLVT share | at most 28% of cells | 0.7% | T3 |
+| SLVT share | at most 28% of cells | 0.75% | T3, `make check-slvt` |
 | Within-frame throughput | at most 1,000 cycles per 1,000 clusters | 1,000 | bench, `test=workload` |
 | Sustained throughput, waits included | reported | 1,300 cycles per 1,000 clusters | bench, `test=workload` |
 | Decision latency | exactly 2,304 cycles | 2,304 in every run | bench, all runs |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90%, 80% | `make mutants` |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make coverage` |
 | Static IR drop | at most 3% (block's own design share 1.5%) | not measured yet | open |
-| Sliced registers | within 2 um of their sites after routing | 7 of 2,321 moved after resizing; not routed yet | T3 |
+| Sliced registers | within 2 um of their sites after routing | worst 0.054 um of 2,321 after placement; not routed yet | T3, `make check-slices` |
+| Scan chains | eight, seven on `clk` and one on `ring_clk` | eight chains shift, 823 to 1,426 flops | T3, `make check-scan` |
+| No unknown control output after reset (four-state) | none | fails, see signoff/pending | `make check-reset` |
 
 ## Status
 
@@ -47,10 +49,14 @@ Closed: specification, interface reference, reference model, RTL at
 placement, pin order, slice placement and power grid, scan insertion with eight
 chains, placed timing of the trial.
 
-Open: the clock tree, routing, GDS and a whole `signoff run` in both modes and
-at both corners; hold at the fast corner; IR drop and power; the scan shift
-simulation and the four-state reset simulation on the final netlist; the RTL
-freeze. The sustained rate of frames sent back to back is paced by the walk (a
+Open: the clock tree (a first tree with the stock settings put the SRAMs and
+clock gates on a tree of their own and lost 123 ps, runs/cts_first.rst),
+routing, GDS and a whole `signoff run` in both modes and at both corners; hold
+at the fast corner; IR drop and power; the four-state reset run, which fails and
+stands in signoff/pending; the own checks on the final netlist; the RTL freeze.
+The own checks `make check-slvt`, `check-slices`, `check-scan` and
+`check-reset` stand in for what `signoff` does not measure and run outside
+CI. The sustained rate of frames sent back to back is paced by the walk (a
 walk of L clusters costs L + 1 cycles), at 1,300 cycles per 1,000 clusters on
 the workload; the specification's section on throughput gives the reason.
 
