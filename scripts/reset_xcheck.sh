@@ -26,9 +26,15 @@ done
 mkdir -p $work
 
 # Icarus cannot parse the path delay of the fakeram models, so a copy in the
-# work folder drops their specify block.
+# work folder drops their specify block. The kit's models also OR each write
+# into the old word, which with unknown start contents makes every stored word
+# unknown; the copy writes the word as the macro does.
 for ram in fakeram_256x64 fakeram_256x128; do
-  sed '/^ *specify/,/^ *endspecify/d' $rams/$ram.v > $work/$ram.v
+  sed -e '/^ *specify/,/^ *endspecify/d' \
+      -e 's/<= *(wd_in) *| *(mem\[addr_in\]) *;/<= wd_in;/' \
+      $rams/$ram.v > $work/$ram.v
+  grep -q '<= wd_in;' $work/$ram.v \
+    || fail reset_xcheck "could not correct the write of $ram"
 done
 
 # Simulation

@@ -34,7 +34,7 @@ estimates.
 | Static IR drop | at most 3% (block's own design share 1.5%) | not measured yet | open |
 | Sliced registers | within 2 um of their sites after routing | worst 0.054 um of 2,321 after placement; not routed yet | T3, `make check-slices` |
 | Scan chains | eight, seven on `clk` and one on `ring_clk` | eight chains shift, 823 to 1,426 flops | T3, `make check-scan` |
-| No unknown control output after reset (four-state) | none | fails, see signoff/pending | `make check-reset` |
+| No unknown control output after reset (four-state) | none | none in 2,800 cycles after release | RTL, `make check-reset` |
 
 ## Status
 
@@ -52,8 +52,8 @@ chains, placed timing of the trial.
 Open: the clock tree (a first tree with the stock settings put the SRAMs and
 clock gates on a tree of their own and lost 123 ps, runs/cts_first.rst),
 routing, GDS and a whole `signoff run` in both modes and at both corners; hold
-at the fast corner; IR drop and power; the four-state reset run, which fails and
-stands in signoff/pending; the own checks on the final netlist; the RTL freeze.
+at the fast corner; IR drop and power; the own checks on the final netlist; the
+RTL freeze.
 The own checks `make check-slvt`, `check-slices`, `check-scan` and
 `check-reset` stand in for what `signoff` does not measure and run outside
 CI. The sustained rate of frames sent back to back is paced by the walk (a
