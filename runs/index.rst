@@ -25,3 +25,6 @@ T4    8         clock tree   -55.7    -14,135   not reached  not routed --    13
 Area is the synthesized cell area. The records are runs/lanes.rst (T1 and T2,
 the lane count) and runs/trial.rst (T1 to T3, placed timing and its repair) and runs/cts_first.rst (T4, the
 first clock tree, stopped while its repair no longer converged).
+
+The testbench figures, the mutant counts and coverage are recorded in
+runs/bench.rst.
