@@ -29,8 +29,8 @@ estimates.
 | Within-frame throughput | at most 1,000 cycles per 1,000 clusters | 1,000 | bench, `test=workload` |
 | Sustained throughput, waits included | reported | 1,300 cycles per 1,000 clusters | bench, `test=workload` |
 | Decision latency | exactly 2,304 cycles | 2,304 in every run | bench, all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 80% | `make mutants` |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% | `make mutants`, runs/bench.rst |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make coverage`, runs/bench.rst |
 | Static IR drop | at most 3% (block's own design share 1.5%) | not measured yet | open |
 | Sliced registers | within 2 um of their sites after routing | worst 0.054 um of 2,321 after placement; not routed yet | T3, `make check-slices` |
 | Scan chains | eight, seven on `clk` and one on `ring_clk` | eight chains shift, 823 to 1,426 flops | T3, `make check-scan` |
@@ -53,8 +53,7 @@ Open: the clock tree (a first tree with the stock settings put the SRAMs and
 clock gates on a tree of their own and lost 123 ps, runs/cts_first.rst),
 routing, GDS and a whole `signoff run` in both modes and at both corners; hold
 at the fast corner; IR drop and power; the own checks on the final netlist; the
-RTL freeze.
-The own checks `make check-slvt`, `check-slices`, `check-scan` and
+RTL freeze. The own checks `make check-slvt`, `check-slices`, `check-scan` and
 `check-reset` stand in for what `signoff` does not measure and run outside
 CI. The sustained rate of frames sent back to back is paced by the walk (a
 walk of L clusters costs L + 1 cycles), at 1,300 cycles per 1,000 clusters on
