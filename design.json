@@ -46,7 +46,8 @@
       "+test=short_frames",
       "+test=two_sided",
       "+test=odd_even",
-      "+test=fit_regions"
+      "+test=fit_regions",
+      "+test=ring_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,14 @@ module zvt_tb;
   localparam int RING_PERIOD_PS  = 10000;
   localparam int RING_OFFSET_PS  = 3300;
 
+  // Ring edge test
+  localparam int EDGE_OFFSETS    = 8;
+  localparam int EDGE_ROUNDS     = 3;
+  localparam int EDGE_CLUSTERS   = 520;
+  localparam int EDGE_GROUP      = 40;
+  localparam int EDGE_TOP_ROW    = 250;
+  localparam int EDGE_FREE_AFTER = 6;
+
   // Opcodes
   localparam logic [7:0] OP_WORD   = 8'h01;
   localparam logic [7:0] OP_RING   = 8'h02;
@@ -782,9 +790,10 @@ module zvt_tb;
   // Ring monitor
   // ==========================================================================
 
-  // Only the end-of-run test ignores an update, so elsewhere ring_out reads 0
-  // whenever ring_en has been low for two edges (section 4.3). The check
-  // starts one edge after the ring's reset stage, the latest ring_out can clear.
+  // Only the end-of-run test and the ring edge test ignore an update, so
+  // elsewhere ring_out reads 0 whenever ring_en has been low for two edges
+  // (section 4.3). The check starts one edge after the ring's reset stage,
+  // the latest ring_out can clear.
   always @(posedge ring_clk) begin
     ring_edges++;
     ring_out_log[ring_edges % 1024] = ring_out;
@@ -1055,6 +1064,151 @@ module zvt_tb;
   endtask
 
   // ==========================================================================
+  // Ring edge test
+  // ==========================================================================
+
+  // Timing of one handshake in ring edges, from an update accepted at edge U
+  // (interface reference, section 4.3). The core raises the acknowledge within
+  // three clk cycles, well inside one ring cycle, so the ring's synchronizer
+  // holds it from U+2, the request falls at U+3, the acknowledge falls within
+  // three clk cycles after that, and the synchronized acknowledge is low again
+  // from U+5. An update is therefore ignored at U+1 to U+5 and accepted from
+  // U+6 on, which is EDGE_FREE_AFTER.
+
+  // Rows two apart leave every searched window empty (section 5.1), so no
+  // link, segment or vote is made and the decision follows from the cluster
+  // limit and the hop limit alone
+  function automatic logic [63:0] edge_cluster(input int index);
+    logic [63:0] word;
+    word        = '0;
+    word[13:0]  = 14'(97 * (index % EDGE_GROUP));
+    word[21:14] = 8'(3 * (index % EDGE_GROUP));
+    word[29:22] = 8'(EDGE_TOP_ROW - 2 * (index / EDGE_GROUP));
+    word[46:31] = 16'(index);
+    return word;
+  endfunction
+
+  // Frame 0 is the end tag dropped after power-up, so frame f has sequence
+  // f - 1 and frame 1 carries the discarded flag
+  task automatic expect_edge_frame(input logic [408:0] working);
+    int          frame;
+    int          cluster_limit;
+    int          hop_limit;
+    int          kept;
+    logic [47:0] word;
+
+    frame         = frm_total;
+    cluster_limit = int'(working[398:390]) + 1;
+    hop_limit     = int'(working[408:399]) + 1;
+    kept          = (EDGE_CLUSTERS < cluster_limit) ? EDGE_CLUSTERS : cluster_limit;
+
+    // Walks of one cluster, two hops each (section 6.2)
+    word        = '0;
+    word[22]    = 1'b1;
+    word[23]    = 1'b1;
+    word[24]    = (2 * kept > hop_limit);
+    word[26]    = (frame == 1);
+    word[32:27] = 6'(saturate63(EDGE_CLUSTERS - kept));
+    word[47:45] = 3'(frame - 1);
+
+    frm_line[frame]     = 64'(kept) | (64'd1 << 16);
+    dec_line[dec_total] = {16'(frame), word};
+    frm_total++;
+    dec_total++;
+  endtask
+
+  task automatic send_edge_frame(input logic [408:0] working);
+    expect_edge_frame(working);
+    for (int i = 0; i < EDGE_CLUSTERS; i++) begin
+      do_word(edge_cluster(i), 0);
+    end
+    do_word(64'h8000_0000_0000_0000, 0);
+  endtask
+
+  // The first update shifts the ring at the same edge, so the second update
+  // would copy other contents. With the ring at its defaults the three copies
+  // hold cluster limits 512, 511 and 509 (hop limit 1,024 in all three).
+  task automatic ring_edge_trial(input int offset);
+    logic [408:0] working;
+    bit           served;
+
+    // First update at edge U
+    go_idle();
+    sync_ring();
+    ring_update = 1'b1;
+    ring_en     = 1'b1;
+    ring_in     = 1'b0;
+    @(negedge ring_clk);
+    working     = ring_model;
+    ring_model  = {ring_model[407:0], 1'b0};
+    ring_update = 1'b0;
+    ring_en     = 1'b0;
+    repeat (offset - 1) @(negedge ring_clk);
+
+    // Second update at edge U + offset
+    served           = (offset >= EDGE_FREE_AFTER);
+    ignored_expected = !served;
+    ring_update      = 1'b1;
+    ring_en          = 1'b1;
+    @(negedge ring_clk);
+    if (served) begin
+      working = ring_model;
+    end
+    ring_model  = {ring_model[407:0], 1'b0};
+    ring_update = 1'b0;
+    ring_en     = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    if (ring_out !== !served) begin
+      fail($sformatf("ring_update %0d ring edges after an accepted one: update_ignored on ring_out is %b, expected %b (the update must be %s)",
+                     offset, ring_out, !served, served ? "served" : "ignored"));
+    end
+
+    // Every copy is made by now, three clk cycles after its ring edge
+    sync_clk();
+    send_edge_frame(working);
+
+    // Third update, after the handshake has surely ended
+    go_idle();
+    sync_ring();
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    working     = ring_model;
+    sync_clk();
+    send_edge_frame(working);
+
+    go_idle();
+    sync_ring();
+    if (ring_out !== !served) begin
+      fail($sformatf("offset %0d: after the third update, update_ignored on ring_out is %b, expected %b",
+                     offset, ring_out, !served));
+    end
+    do_ring_reset(4);
+    ignored_expected = 1'b0;
+  endtask
+
+  task automatic do_ring_edge();
+    do_word(64'h8000_0000_0000_0000, 0);
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      for (int offset = 1; offset <= EDGE_OFFSETS; offset++) begin
+        ring_edge_trial(offset);
+      end
+    end
+  endtask
+
+  // Expected lines are written as the frames are sent
+  task automatic prepare_ring_edge();
+    for (int i = 0; i < DEC_DEPTH; i++) dec_line[i] = '1;
+    for (int i = 0; i < FRAME_DEPTH; i++) frm_line[i] = '1;
+    clear_frame_state();
+    frm_line[0]    = '0;
+    frm_total      = 1;
+    watchdog_limit = EDGE_ROUNDS * EDGE_OFFSETS * 6000 + LATENCY + FLUSH_CYCLES + 20000;
+    $display("tb: %s: %0d rounds of ring_update offsets 1 to %0d, %0d frames, watchdog %0d cycles",
+             test_name, EDGE_ROUNDS, EDGE_OFFSETS, 2 * EDGE_ROUNDS * EDGE_OFFSETS, watchdog_limit);
+  endtask
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
 
@@ -1135,6 +1289,30 @@ module zvt_tb;
   // Case loading
   // ==========================================================================
 
+  task automatic clear_frame_state();
+    for (int f = 0; f < FRAME_DEPTH; f++) begin
+      frame_state[f]     = FRAME_OPEN;
+      seg_first[f]       = 0;
+      seg_expected[f]    = 0;
+      seg_arrived[f]     = 0;
+      seg_closed[f]      = 1'b0;
+      seg_missing[f]     = 0;
+      seg_last_start[f]  = 0;
+      dec_seen[f]        = 1'b0;
+      dec_drops[f]       = '0;
+      frame_sequence[f]  = '0;
+      frame_discarded[f] = 1'b0;
+      frame_order[f]     = 1'b0;
+      frame_accepted[f]  = 0;
+      frame_kept[f]      = 0;
+      frame_first[f]     = 0;
+      frame_last[f]      = 0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int b = 0; b < 1024; b++) vote_count[s][b] = 0;
+    end
+  endtask
+
   task automatic load_case();
     string  base;
     int     frame;
@@ -1167,28 +1345,7 @@ module zvt_tb;
     while (dec_total < DEC_DEPTH && dec_line[dec_total] != '1) dec_total++;
     while (frm_total < FRAME_DEPTH && frm_line[frm_total] != '1) frm_total++;
 
-    // Per-frame state
-    for (int f = 0; f < FRAME_DEPTH; f++) begin
-      frame_state[f]     = FRAME_OPEN;
-      seg_first[f]       = 0;
-      seg_expected[f]    = 0;
-      seg_arrived[f]     = 0;
-      seg_closed[f]      = 1'b0;
-      seg_missing[f]     = 0;
-      seg_last_start[f]  = 0;
-      dec_seen[f]        = 1'b0;
-      dec_drops[f]       = '0;
-      frame_sequence[f]  = '0;
-      frame_discarded[f] = 1'b0;
-      frame_order[f]     = 1'b0;
-      frame_accepted[f]  = 0;
-      frame_kept[f]      = 0;
-      frame_first[f]     = 0;
-      frame_last[f]      = 0;
-    end
-    for (int s = 0; s < 2; s++) begin
-      for (int b = 0; b < 1024; b++) vote_count[s][b] = 0;
-    end
+    clear_frame_state();
 
     // Segment lines by frame
     previous = -1;
@@ -1266,7 +1423,11 @@ module zvt_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    load_case();
+    if (test_name == "ring_edge") begin
+      prepare_ring_edge();
+    end else begin
+      load_case();
+    end
 
     // Power-up: both resets, ring released first
     for (int i = 0; i < 1024; i++) ring_out_log[i] = 1'b0;
@@ -1276,6 +1437,9 @@ module zvt_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
+    if (test_name == "ring_edge") begin
+      do_ring_edge();
+    end
     for (int i = 0; i < stim_total; i++) begin
       opcode   = stim[i][127:120];
       argument = stim[i][119:64];
