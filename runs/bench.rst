@@ -6,8 +6,8 @@
 Testbench figures, mutants and coverage
 =======================================
 
-The testbench runs eleven cases on the RTL under ``signoff run --only
-lock,design,bench`` (``make bench``), in about five seconds of simulation.
+The testbench runs twelve cases on the RTL under ``signoff run --only
+lock,design,bench`` (``make bench``), in about six seconds of simulation.
 Mutants and coverage are ``make mutants`` and ``make coverage``. The first
 workload figures and the first mutant counts were taken at ``LANES`` = 12, the
 rest at 8, in the CI run on a clean checkout of the repository.
@@ -50,7 +50,7 @@ The counts are given in the following table.
 ============================== ================= ===========
 Check                          Result            Bar
 ============================== ================= ===========
-mutants, all modules           28 of 30 (93%)    85%
+mutants, all modules           30 of 30 (100%)   85%
 mutants, control logic         17 of 20 (85%)    70%
 coverage, lines                945 of 945        90%
 coverage, branches             323 of 324        90%
@@ -60,14 +60,28 @@ Before the edge cases were added the bench caught 21 of 30 (at 12 lanes); with
 them, 27 of 30 and 16 of 20 at 12 lanes. The new frames put
 matches exactly at, one beyond and two beyond every window edge, fill two
 candidate sets, use regions from row 128 up, and meet hop limits exactly and one
-hop short.
+hop short. At 8 lanes the count was 28 of 30 until the ``ring_edge`` case was
+added.
 
-The survivors are listed here with the reason that no case reaches them:
+``ring_edge`` issues a second ``ring_update``, with a new ring load, at one to
+eight ring edges after an accepted one, three times over, and checks from the
+ports that the update is ignored and flagged while the handshake is still
+open and served once the acknowledge has fallen, and that the frames that
+follow use the configuration that was served (each trial sets a different
+cluster limit and reads it back as the decision's drop count). It kills the
+two ring mutants that had survived: the acknowledge synchronizer of
+``zvt_ring`` stuck at 0 in the accept term, and the acknowledge clear of
+``zvt_config`` inverted. Both show only when an update falls in the ring
+cycles of a handshake's end, which a ring load of 409 shifts never reaches.
+A copy of the RTL with each of the two changes made by hand fails
+``ring_edge`` at offsets 4 and 5, and passes the other cases. The offsets at
+which an update must be ignored (one to five ring edges) are derived from the
+two-flop synchronizers of the interface reference, section 4.3, which gives
+the handshake in clock cycles, not ring edges.
 
-* ``zvt_ring``, acknowledge synchronizer stuck at 0 in the accept term, and
-  ``zvt_config``, acknowledge clear inverted: both show only when a
-  ``ring_update`` falls in the two or three ring cycles of a handshake's end,
-  which a ring load of 409 shifts never reaches.
+The survivors of the control draw are listed here with the reason that no case
+reaches them:
+
 * ``zvt_follower`` ``read_begin`` stuck at 1 while visiting, and ``hops[10]``
   stuck at 0: the first is rewritten every visit and used only after one, the
   second is set only after the 1,024th hop, when the walk has stopped.
@@ -75,7 +89,9 @@ The survivors are listed here with the reason that no case reaches them:
   entry is not valid then and a 26th cluster writes it again.
 
 Mutants that only change a RAM's idle pins or scan mode are set aside by
-signoff's own rule and redrawn (three in the run at 8 lanes).
+signoff's own rule and redrawn (in the last run, two in the draw of all modules,
+the link SRAM chip enable and a histogram SRAM enable in scan mode, and one in
+the control draw).
 
 The one branch not covered is the saturation of a histogram count at 65,535,
 which a frame of at most about 170 segments cannot reach.

@@ -29,7 +29,7 @@ estimates.
 | Within-frame throughput | at most 1,000 cycles per 1,000 clusters | 1,000 | bench, `test=workload` |
 | Sustained throughput, waits included | reported | 1,300 cycles per 1,000 clusters | bench, `test=workload` |
 | Decision latency | exactly 2,304 cycles | 2,304 in every run | bench, all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% | `make mutants`, runs/bench.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 85% | `make mutants`, runs/bench.rst |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `make coverage`, runs/bench.rst |
 | Static IR drop | at most 3% (block's own design share 1.5%) | not measured yet | open |
 | Sliced registers | within 2 um of their sites after routing | worst 0.054 um of 2,321 after placement; not routed yet | T3, `make check-slices` |
@@ -39,7 +39,7 @@ estimates.
 ## Status
 
 The RTL of every unit is written at full size, the testbench passes all
-eleven runs on it, and the design is placed at full size at 941 ps with setup
+twelve runs on it, and the design is placed at full size at 941 ps with setup
 met at the slow corner before the clock tree (runs/trial.rst). Continuous
 integration checks the bench, mutants and coverage, and the placed design's
 constraints, floorplan and scan chains.
