@@ -22,6 +22,7 @@ RESULTS     := $(BUILD)/results/asap7/zvt/base
 STAMPS      := $(BUILD)/stamps
 
 SDC_FUNC    := constraints/zvt_func.sdc
+SDC_FLOW    := constraints/zvt_flow.sdc
 
 # ------------------------------------------------------------------------------
 # Cells barred from mapping and repair
@@ -30,6 +31,11 @@ SDC_FUNC    := constraints/zvt_func.sdc
 # DFFHQx4 has no scan twin, so flops map to DFFHQNx* for the swap to SDFH*.
 # The platform's config overwrites DONT_USE_CELLS, so it goes on the command line.
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# From the clock tree on, hold repair may take the HB delay cells, which the
+# xp pattern above bars; one HB cell holds as long as several BUFx2.
+DONT_USE_LATE  := *x1p*_ASAP7* DFFHQx4* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+                  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
 
 # Synthesis maps neither scan flops nor clock gates, and LVT alone. Repair may
 # then size the swapped scan flops and the clock gates, and take SLVT.
@@ -49,13 +55,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOOLS_VERSION = yosys -V; openroad -version
 
 SYNTH_INPUTS     = $(RTL)
-FLOORPLAN_INPUTS = $(SDC_FUNC) flow/floorplan.tcl flow/floorplan_post.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(SDC_FLOW) $(SDC_FUNC) flow/floorplan.tcl flow/floorplan_post.tcl flow/pins.tcl \
                    flow/macros.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS     = flow/place_pre.tcl flow/place_post.tcl flow/detail_place_pre.tcl \
                    flow/detail_place_post.tcl flow/slices.tcl \
                    $(wildcard flow/scan_stitch.tcl)
-CTS_INPUTS       = flow/cts_post.tcl flow/slices.tcl $(SDC_FUNC)
-ROUTE_INPUTS     =
+CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/clock_report.tcl \
+                   flow/slices.tcl $(SDC_FLOW) $(SDC_FUNC)
+ROUTE_INPUTS     = flow/grt_pre.tcl flow/slices.tcl
 FINAL_INPUTS     = flow/final_pre.tcl
 
 # One section of flow/config.mk and the Design section, less comments and spacing
@@ -104,19 +111,19 @@ synth:
 # The synthesized database carries the SDC, so the SDC is loaded into it again here
 # instead of rerunning Yosys for a constraint change.
 floorplan: synth
-	$(call run_stage,floorplan,Floorplan,synth,$(FLOORPLAN_INPUTS),do-1_synth do-floorplan,2_floorplan.odb,$(DONT_USE),cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc &&)
+	$(call run_stage,floorplan,Floorplan,synth,$(FLOORPLAN_INPUTS),do-1_synth do-floorplan,2_floorplan.odb,$(DONT_USE),cp $(SDC_FLOW) $(RESULTS)/1_2_yosys.sdc &&)
 
 place: floorplan
 	$(call run_stage,place,Placement,floorplan,$(PLACE_INPUTS),do-place,3_place.odb,$(DONT_USE),)
 
 cts: place
-	$(call run_stage,cts,Clock tree,place,$(CTS_INPUTS),do-cts,4_cts.odb,$(DONT_USE),)
+	$(call run_stage,cts,Clock tree,place,$(CTS_INPUTS),do-cts,4_cts.odb,$(DONT_USE_LATE),)
 
 route: cts
-	$(call run_stage,route,Routing,cts,$(ROUTE_INPUTS),do-route,5_route.odb,$(DONT_USE),)
+	$(call run_stage,route,Routing,cts,$(ROUTE_INPUTS),do-route,5_route.odb,$(DONT_USE_LATE),)
 
 final: route
-	$(call run_stage,final,Finishing,route,$(FINAL_INPUTS),do-finish,6_final.odb,$(DONT_USE),)
+	$(call run_stage,final,Finishing,route,$(FINAL_INPUTS),do-finish,6_final.odb,$(DONT_USE_LATE),)
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design

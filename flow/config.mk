@@ -18,7 +18,8 @@ export DESIGN_NICKNAME     = zvt
 export PLATFORM            = asap7
 
 export VERILOG_FILES      ?= $(sort $(wildcard $(ZVT_ROOT)/rtl/*.sv))
-export SDC_FILE           ?= $(ZVT_ROOT)/constraints/zvt_func.sdc
+export ZVT_CONSTRAINTS      = $(ZVT_ROOT)/constraints
+export SDC_FILE           ?= $(ZVT_CONSTRAINTS)/zvt_flow.sdc
 
 # The flow clears SDC_FILE after the floorplan; the tree stage reads this one
 export ZVT_SDC             = $(SDC_FILE)
@@ -60,10 +61,13 @@ export SYNTH_ARGS             = -noabc
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline from the synthesized area
+# Outline from the synthesized area at 53% and 1.6:1, fixed at RTL freeze
+# from the trial synthesis (7,036 um2 of cells, 7,022 um2 of SRAMs)
 export ZVT_UTILIZATION        = 53
 export ZVT_ASPECT             = 1.6
 export ZVT_CORE_MARGIN        = 2.16
+export DIE_AREA               = 0.000 0.000 210.276 133.110
+export CORE_AREA              = 2.160 2.160 208.116 130.950
 
 export PRE_FLOORPLAN_TCL      = $(ZVT_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(ZVT_FLOW)/floorplan_post.tcl
@@ -97,10 +101,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# SRAM clock pins come off before the tree and go back on branch buffers
+# after it (design review R12); clock wires are estimated on M5.
+export PRE_CTS_TCL            = $(ZVT_FLOW)/cts_pre.tcl
+
+# One buffer size for the whole tree
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
 # Port budgets follow the built tree, so the SDC is read again after CTS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ZVT_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Sliced registers stay in their columns through the repairs after global
+# routing
+export PRE_GLOBAL_ROUTE_TCL   = $(ZVT_FLOW)/grt_pre.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing

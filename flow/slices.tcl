@@ -11,6 +11,9 @@
 # still sizes them in place. Registers that drive many loads (the input
 # pipeline, the probe and the accumulators) therefore take every other row,
 # alternating between neighbouring columns, so each has room to grow sideways.
+# A window entry takes three rows, the third left free across all columns:
+# with two, the window columns filled their rows completely, and the clock and
+# hold buffers of the tree stage found no site there (DPL-0036).
 # A stage that resizes runs ::zvt::slices::repack before detailed
 # placement, which shifts a widened register to the nearest free site.
 
@@ -21,11 +24,13 @@ namespace eval ::zvt::slices {
   variable fit_patterns  {u_fitter.sum_*}
   variable fit_first_pin 22
   variable max_shift     4.0
+  variable entry_rows    3
 }
 
 # {name row} of window column b, rows counted from the top
 proc ::zvt::slices::window_column {bit} {
   variable entries
+  variable entry_rows
   variable time_bits
   set probe [expr {$bit < $time_bits ? "u_search.probe_time\[$bit\]" : "u_search.probe_pad\[[expr {$bit - $time_bits}]\]"}]
   set wide  [list "u_input.port_data\[$bit\]" "u_input.skid_entry0\[$bit\]" \
@@ -40,7 +45,7 @@ proc ::zvt::slices::window_column {bit} {
   for {set entry 0} {$entry < $entries} {incr entry} {
     lappend column [list "u_window.g_entry\[$entry\].collecting\[$bit\]" $row]
     lappend column [list "u_window.g_entry\[$entry\].searched\[$bit\]" [expr {$row + 1}]]
-    incr row 2
+    incr row $entry_rows
   }
   return $column
 }
