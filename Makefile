@@ -226,3 +226,99 @@ check-scan:
 
 check-reset:
 	scripts/reset_xcheck.sh
+
+# ------------------------------------------------------------------------------
+# Own checks on the final database, and sign-off
+# ------------------------------------------------------------------------------
+
+# The own checks judge ZVT_ODB, the final database unless one is given, and
+# starting utilization on the floorplan. Work, logs and results go to OWN.
+OWN           ?= build/own
+OWN_ODB        = $(or $(ZVT_ODB),$(RESULTS)/6_final.odb)
+OWN_FLOORPLAN  = $(or $(ZVT_FLOORPLAN_ODB),$(RESULTS)/2_floorplan.odb)
+OWN_TCL        = openroad -no_splash -threads 4 -exit
+OWN_FAULTS     = $(OWN)/fault
+SIGNOFF_OUT   := build/signoff/zvt
+
+.PHONY: check-utilization check-reset-rtl own-checks own-checks-faults signoff
+
+check-utilization:
+	$(OWN_TCL) scripts/utilization.tcl
+
+check-reset-rtl:
+	scripts/reset_xcheck.sh rtl
+
+# $(1) item, $(2) folder, $(3) command. Prints the check's last verdict line as
+# one line of the summary; a check without a verdict or with a failing exit fails.
+define own_check
+	log=$(2)/$(1).log; \
+	$(3) > $$log 2>&1; \
+	code=$$?; \
+	line="$$(grep -E '^(PASS|FAIL) +$(1) ' $$log | tail -n 1)"; \
+	status="$${line:0:4}"; \
+	figure="$$(sed -E 's/^(PASS|FAIL) +$(1) +//' <<< "$$line")"; \
+	if [ -z "$$line" ]; then status=FAIL; figure="no verdict, exit $$code, see $$log"; fi; \
+	if [ $$code -ne 0 ]; then status=FAIL; fi; \
+	[ $$status = PASS ] || failed=1; \
+	printf '%-4s  %-18s  %s\n' $$status $(1) "$$figure" | tee -a $(2)/own_checks.txt
+endef
+
+own-checks:
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/own_checks.txt
+	@failed=0; \
+	$(call own_check,utilization,$(OWN),ZVT_FLOORPLAN_ODB=$(OWN_FLOORPLAN) $(OWN_TCL) scripts/utilization.tcl); \
+	$(call own_check,slvt_share,$(OWN),ZVT_ODB=$(OWN_ODB) $(OWN_TCL) scripts/slvt_share.tcl); \
+	$(call own_check,slice_displacement,$(OWN),ZVT_ODB=$(OWN_ODB) $(OWN_TCL) scripts/slice_displacement.tcl); \
+	$(call own_check,scan_shift,$(OWN),ZVT_ODB=$(OWN_ODB) ZVT_OWN_DIR=$(OWN) scripts/scan_shift.sh); \
+	$(call own_check,reset_xcheck,$(OWN),ZVT_ODB=$(OWN_ODB) ZVT_OWN_DIR=$(OWN) scripts/reset_xcheck.sh netlist); \
+	exit $$failed
+
+# Each own check must fail on its bad input: a copy of the database with an
+# SLVT excess, one sliced register 3 um off its site, one scan input open and
+# the cl_ready register's input open, and a floorplan with a narrower core.
+# $(1) item, $(2) failure that must be reported
+define own_fault
+	if grep -q -E '$(2)' $(OWN_FAULTS)/$(1).log; then \
+	  echo "own-checks-faults: $(1) fails on its bad input"; \
+	else \
+	  echo "own-checks-faults: $(1) did not report '$(2)', see $(OWN_FAULTS)/$(1).log"; missed=1; \
+	fi
+endef
+
+own-checks-faults:
+	@mkdir -p $(OWN_FAULTS)
+	@rm -f $(OWN_FAULTS)/own_checks.txt
+	ZVT_ODB=$(OWN_ODB) ZVT_FAULT_ODB=$(OWN_FAULTS)/faulted.odb $(OWN_TCL) tests/faults/own_checks.tcl
+	ZVT_ODB=$(OWN_FLOORPLAN) ZVT_FAULT_ODB=$(OWN_FAULTS)/2_floorplan.odb $(OWN_TCL) tests/faults/narrow_core.tcl
+	@failed=0; \
+	$(call own_check,utilization,$(OWN_FAULTS),ZVT_FLOORPLAN_ODB=$(OWN_FAULTS)/2_floorplan.odb $(OWN_TCL) scripts/utilization.tcl); \
+	$(call own_check,slvt_share,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb $(OWN_TCL) scripts/slvt_share.tcl); \
+	$(call own_check,slice_displacement,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb $(OWN_TCL) scripts/slice_displacement.tcl); \
+	$(call own_check,scan_shift,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb ZVT_OWN_DIR=$(OWN_FAULTS) scripts/scan_shift.sh); \
+	$(call own_check,reset_xcheck,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb ZVT_OWN_DIR=$(OWN_FAULTS) scripts/reset_xcheck.sh netlist); \
+	missed=0; \
+	$(call own_fault,utilization,^FAIL +utilization); \
+	$(call own_fault,slvt_share,^FAIL +slvt_share); \
+	$(call own_fault,slice_displacement,^FAIL +slice_displacement .* 1 beyond); \
+	$(call own_fault,scan_shift,^FAIL +scan_shift +7 of 8 chains); \
+	$(call own_fault,reset_xcheck,^FAIL +xcheck_cl_ready); \
+	exit $$missed
+
+# The whole flow to GDS, then signoff run and the own checks, outside CI. The
+# own checks run whatever the verdict, and a non-zero exit of signoff or a
+# failed own check fails the target at the end.
+signoff: final
+	@mkdir -p build/signoff
+	@rm -f build/signoff/zvt.exit
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/zvt.log \
+	  || status=$$?; \
+	echo $$status > build/signoff/zvt.exit
+	-@$(MAKE) --no-print-directory own-checks ZVT_ODB=$(RESULTS)/6_final.odb
+	@status=$$(cat build/signoff/zvt.exit); \
+	verdict="$$(grep -E '^SIGNOFF ' build/signoff/zvt.log | tail -n 1)"; \
+	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(OWN)/own_checks.txt; } \
+	  > build/signoff/summary.txt; \
+	cat build/signoff/summary.txt; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(OWN)/own_checks.txt)" -eq 5 ]

@@ -2,6 +2,8 @@
 # slice_displacement.tcl  Sliced registers against their scripted sites
 # ==============================================================================
 
+# The limit holds after routing. Earlier databases are held to the same limit,
+# so that a register that repair pulls off its site shows before routing.
 set limit_um 2.0
 set database build/flow/results/asap7/zvt/base/3_place.odb
 set sites    build/flow/results/asap7/zvt/base/slice_sites.tsv
@@ -84,5 +86,5 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $beyond] 0 9] {
   puts [format "      %6.3f um  %s" [lindex $entry 1] [lindex $entry 0]]
 }
 set status [expr {[llength $missing] == 0 && [llength $beyond] == 0 ? "PASS" : "FAIL"}]
-verdict $status slice_displacement [format "%d registers, %d beyond %.1f um, %d missing, worst %.3f um (%s)" \
-  [llength $entries] [llength $beyond] $limit_um [llength $missing] $worst $worst_at]
+verdict $status slice_displacement [format "%s: %d registers, %d beyond %.1f um, %d missing, worst %.3f um (%s)" \
+  [file rootname [file tail $database]] [llength $entries] [llength $beyond] $limit_um [llength $missing] $worst $worst_at]
