@@ -63,6 +63,7 @@ PLACE_INPUTS     = flow/place_pre.tcl flow/place_post.tcl flow/detail_place_pre.
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/clock_report.tcl \
                    flow/slices.tcl $(SDC_FLOW) $(SDC_FUNC)
 ROUTE_INPUTS     = flow/grt_pre.tcl flow/slices.tcl
+ECO_INPUTS       = flow/eco.tcl flow/slices.tcl $(SDC_FLOW) $(SDC_FUNC)
 FINAL_INPUTS     = flow/final_pre.tcl
 
 # One section of flow/config.mk and the Design section, less comments and spacing
@@ -102,7 +103,7 @@ endef
 # Flow stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 
 synth:
 	@test -n "$(RTL)" || { echo "synth: no RTL in rtl/"; exit 1; }
@@ -120,10 +121,15 @@ cts: place
 	$(call run_stage,cts,Clock tree,place,$(CTS_INPUTS),do-cts,4_cts.odb,$(DONT_USE_LATE),)
 
 route: cts
-	$(call run_stage,route,Routing,cts,$(ROUTE_INPUTS),do-route,5_route.odb,$(DONT_USE_LATE),)
+	$(call run_stage,route,Routing,cts,$(ROUTE_INPUTS),do-route,5_route.odb,$(DONT_USE_LATE),rm -f $(RESULTS)/5_route_preeco.odb &&)
 
-final: route
-	$(call run_stage,final,Finishing,route,$(FINAL_INPUTS),do-finish,6_final.odb,$(DONT_USE_LATE),)
+# The ECO starts from the routed database as the route stage wrote it, kept as
+# 5_route_preeco.odb, and writes 5_route.odb for the finishing stage.
+eco: route
+	$(call run_stage,eco,ECO,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,5_route.odb,$(DONT_USE_LATE),{ [ -f $(RESULTS)/5_route_preeco.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_preeco.odb; } &&)
+
+final: eco
+	$(call run_stage,final,Finishing,eco,$(FINAL_INPUTS),do-finish,6_final.odb,$(DONT_USE_LATE),)
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design

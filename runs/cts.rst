@@ -1,12 +1,12 @@
 .. ============================================================================
-.. cts.rst -- clock tree runs T5 to T7
+.. cts.rst -- clock tree runs T5 to T8
 .. ============================================================================
 
 ====================================
 Clock tree with the SRAMs hung on it
 ====================================
 
-Three runs of ``make cts`` led to the clock stage that the routed design uses.
+Four runs of ``make cts`` led to the clock stage that the routed design uses.
 All figures are at the slow corner in ``func`` mode, with placement
 parasitics and the clock wires estimated on M5, unless a line says otherwise.
 Clock arrivals and slews come from ``flow/clock_report.tcl``, which the stage
@@ -122,3 +122,47 @@ The worst clock-pin slew at the slow corner is on the leaves of the follower's
 gated ``search_clk``: 26 register clock pins are above 55 ps, up to 76.4 ps,
 on leaf nets of 13 to 16 loads spread along the follower. Sign-off judges clock
 slew at the typical corner against 60 ps.
+
+T8: scan_en buffered, the tree that is routed
+=============================================
+
+T8 is T7 run again from the floorplan under ``zvt_flow.sdc``, with the outline
+fixed in ``flow/config.mk`` at the figures that the trial synthesis gave
+(core 205.956 x 128.790 um, 53.0%). The tree as built:
+
+.. code-block:: text
+
+   sram u_hist_a.u_sram.u_macro/clk 416.1 29.7
+   sram u_hist_c.u_sram.u_macro/clk 406.5 29.4
+   sram u_input.u_clu0a.u_macro/clk 424.5 30.5
+   sram u_input.u_clu0b.u_macro/clk 417.4 30.2
+   sram u_input.u_clu1a.u_macro/clk 420.6 30.8
+   sram u_input.u_clu1b.u_macro/clk 394.0 29.3
+   sram u_linkwr.u_link0.u_macro/clk 406.3 30.2
+   sram u_linkwr.u_link1.u_macro/clk 392.8 29.4
+   registers clk count 9980 min 345.6 mean 384.1 max 416.7 spread 71.2 worst_slew 68.4
+
+The SRAM clock pins arrive 9 to 40 ps after the registers' mean, with 29 to
+31 ps of slew; three of them (``u_clu0a``, ``u_clu0b``, ``u_clu1a``) arrive up
+to 8 ps after the latest register. Each SRAM buffer is fed from the net ahead
+of a leaf buffer, and its own wire to the 25 fF clock pin makes up the rest.
+The two link SRAMs, which close the follower's loop between them, are 13.5 ps
+apart.
+
+Setup repair left 138 endpoints of -93.6 ps before repair; hold repair found
+5,946 endpoints under the margin and inserted 5,163 buffers; legalization
+moved no cell more than 12.4 um. In one session for each corner after the
+stage:
+
+============ ============= ============ ==========================
+Corner       Setup (ps)    Hold (ps)    Slew and load violations
+============ ============= ============ ==========================
+slow         -24.9         +17.4        7
+fast         +248.8        +9.3         2
+============ ============= ============ ==========================
+
+The setup misses are again from ungated registers to the gated
+``u_search.stage1_*`` registers (-24.9 ps) and on the link SRAM ``u_link1``
+address (-10.7 ps). The paths that leave the ``stage1`` registers have 263 ps
+to spare and its gate's enable 555 ps, so the gated clock of ``stage1`` could
+be delayed instead; that is left to the routed design's repair.

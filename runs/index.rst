@@ -20,11 +20,23 @@ T2    8         placement    -101.1   -2,327    not timed    not routed --    13
 T3    8         placement    +7.0     0         not timed    not routed --    13,916     50,780
 T4    8         clock tree   -55.7    -14,135   not reached  not routed --    13,916     50,780
                 (stopped)
+T5    8         clock tree   +0.1     --        not reached  not routed --    13,916     50,780
+                (DPL-0036)
+T6    8         clock tree   not      --        not reached  not routed --    13,916     50,780
+                (DPL-0036)   reached
+T7    8         clock tree   -50.8    -144      +9.8         not routed --    13,916     50,780
+T8    8         clock tree   -24.9    -74       +9.3         not routed --    13,916     50,780
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
-Area is the synthesized cell area. The records are runs/lanes.rst (T1 and T2,
-the lane count) and runs/trial.rst (T1 to T3, placed timing and its repair) and runs/cts_first.rst (T4, the
-first clock tree, stopped while its repair no longer converged).
+Area is the synthesized cell area and cells the synthesized cells that were
+placed. From T5 on, slack after the clock tree is taken in one session for
+each corner, setup at the slow corner and hold at the fast one, with the SDC
+read again on the built tree. The records are runs/lanes.rst (T1 and T2, the
+lane count), runs/trial.rst (T1 to T3, placed timing and its repair),
+runs/cts_first.rst (T4, the first clock tree, stopped while its repair no
+longer converged) and runs/cts.rst (T5 to T8: the SRAM clocks hung on the
+register tree, the HB delay cells for hold, free rows in the window columns,
+and the buffer tree of ``scan_en``).
 
 The testbench figures, the mutant counts and coverage are recorded in
 runs/bench.rst.
