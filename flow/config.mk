@@ -122,7 +122,19 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(ZVT_FLOW)/grt_pre.tcl
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Timing fixes on the routed database (flow/eco.tcl); at 0 the stage passes
+# the routed database through unchanged
+export ZVT_ECO                = 0
+
+# ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL   = $(ZVT_FLOW)/final_pre.tcl
+
+# The kit's fakeram SRAMs have an abstract and no layout: the GDS holds each
+# as an empty cell, which sign-off reads as a black box
+export GDS_ALLOW_EMPTY        = fakeram_.*

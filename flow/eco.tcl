@@ -11,6 +11,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_preeco.odb 5_route.sdc
 
+# With ZVT_ECO at 0 the routed database passes through unchanged
+if {!$::env(ZVT_ECO)} {
+  puts "eco: ZVT_ECO is 0, 5_route.odb is the route stage's database"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
 set zvt_flow [file dirname [info script]]
 set ::clock_tree_built 1
 uplevel #0 [list read_sdc $::env(ZVT_SDC)]

@@ -50,6 +50,21 @@ scheme = "qualified"
 from   = ["u_ring.shadow"]
 reason = "the shadow is held while the request is high, and the core copies it on the synchronized request"
 
+# Reserved word bits (Yambio-ZVT interface reference, sections 3.1 and 8.1)
+[[allow]]
+what   = "unread_input"
+names  = ["cl_data[47]", "cl_data[48]", "cl_data[49]", "cl_data[50]", "cl_data[51]", "cl_data[52]",
+          "cl_data[53]", "cl_data[54]", "cl_data[55]", "cl_data[56]", "cl_data[57]", "cl_data[58]",
+          "cl_data[59]", "cl_data[60]", "cl_data[61]", "cl_data[62]"]
+reason = "bits 62:47 of a cluster word are reserved, written as 0 by the sector merger and ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["seg_data[48]", "seg_data[49]", "seg_data[50]", "seg_data[51]", "seg_data[52]", "seg_data[53]",
+          "seg_data[54]", "seg_data[55]", "seg_data[56]", "seg_data[57]", "seg_data[58]", "seg_data[59]",
+          "seg_data[60]", "seg_data[61]", "seg_data[62]", "seg_data[63]"]
+reason = "bits 63:48 of a segment word are reserved and driven 0"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
