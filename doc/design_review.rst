@@ -84,11 +84,13 @@ R11     Fed at its own M9 pins, the block sees only  medium   The block is desig
         to 2.7% at 3.6 W/mm². Link SRAM current in            the SRAMs. The Yambio-ZVT integration notes,
         M5 between M8 straps at a 20 um pitch drops           section 7, give the chip the rest. The
         9.8 mV.                                               sign-off limit stays 3%.
-R12     Each SRAM clock pin is 25 fF. Hung after     medium   Each SRAM gets its own clock buffer beside its pending: full pass (clocks check
-        clock tree synthesis on a BUFx4 leaf already          pin, hung on a branch, and skew is timed again and skew report)
-        driving 20 fF, the leaf slews 92 ps against           afterwards.
-        the 60 ps limit, and its flops see the clock
-        19 ps late.
+R12     Each SRAM clock pin is 25 fF. Hung after     medium   Each SRAM gets its own clock buffer beside its runs/cts.rst (T8): SRAM clock
+        clock tree synthesis on a BUFx4 leaf already          pin, hung on a branch, and skew is timed again pins 29 to 31 ps of slew at SS,
+        driving 20 fF, the leaf slews 92 ps against           afterwards.                                    9 to 40 ps after the registers'
+        the 60 ps limit, and its flops see the clock                                                         mean of 384 ps, on placement
+        19 ps late.                                                                                          parasitics; pending: sign-off's
+                                                                                                             clocks check on the routed
+                                                                                                             design
 S1      With the toggle handshake, a configuration   high     A four-phase handshake whose request and       ``test=core_reset``,
         update requested during a core reset is               acknowledge levels reset to 0. A request that  ``test=ring_reset``
         taken as acknowledged when the core leaves            meets a core reset is served after it (section

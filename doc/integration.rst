@@ -100,8 +100,9 @@ asynchronous and need no phase relation. In shift mode both run at 100 MHz.
 The block has its own clock tree from the ``clk`` pin. Because the port budgets
 count from the mean arrival of that tree at the registers, the top balances the
 clock of the port registers of the merger and of the combiner against that
-arrival. The insertion delay of the block at SS is [fill: clock_latency_ns of
-the full pass] ns.
+arrival. The insertion delay of the block at SS is 0.384 ns on average over
+the registers of ``clk`` (0.346 to 0.417 ns) on the built tree with placement
+parasitics (run T8); the routed figure is not measured yet.
 
 Both clocks must run while their resets are asserted (section 5).
 
@@ -218,9 +219,9 @@ from the supply to the block pins.
 
 The current estimate counts 5 mW per 256x64 SRAM and 9 mW per 256x128 SRAM, the
 fixed figures of the limits of the block, and an estimated 40 mW of logic
-(Yambio-ZVT block specification, section 8). The full pass gives [fill:
-power_mw] mW on the workload, and a drop of [fill: ir_drop_pct]% within the
-block.
+(Yambio-ZVT block specification, section 8). The power on the workload and
+the drop within the block are measured by sign-off on the routed design,
+which no run has reached yet.
 
 8 Scan and test
 ===============

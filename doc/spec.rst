@@ -588,8 +588,8 @@ the current of a link SRAM flowing in M5 alone between M8 straps would drop 9.8
 mV, nearly the whole share. The drop along a strap grows with the square of its
 span, and the 10 um pitch cuts it to about a quarter.
 
-The full pass gives a static drop of [fill: ir_drop_mv] mV ([fill:
-ir_drop_pct]%) on the worse rail, against the 1.5% design target.
+The static drop on the worse rail is judged against the 1.5% design target
+by sign-off on the routed design, which no run has reached yet.
 
 9 Scan and test
 ===============

@@ -9,8 +9,8 @@ Yambio-ZVT layout runs
 Each layout run of the full-size block is listed in the following table, with
 the stage it reached and its figures at the slow corner in ``func`` mode. Slack
 before the clock tree is taken with ideal clocks and placement parasitics.
-Overflow and DRC counts come from global and detailed routing, which no run has
-reached yet. Cells are placed standard cells without taps and SRAMs.
+Overflow and DRC counts come from global and detailed routing, which only T9
+has reached. Cells are placed standard cells without taps and SRAMs.
 
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 Run   ``LANES`` Stage        WNS (ps) TNS (ps)  Hold (ps)    Overflow   DRC   Area (um²) Cells
@@ -26,6 +26,10 @@ T6    8         clock tree   not      --        not reached  not routed --    13
                 (DPL-0036)   reached
 T7    8         clock tree   -50.8    -144      +9.8         not routed --    13,916     50,780
 T8    8         clock tree   -24.9    -74       +9.3         not routed --    13,916     50,780
+T9    8         global route -14.1    -35       not timed    0          1,627 13,916     50,780
+                (detailed
+                route not
+                finished)
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
 Area is the synthesized cell area and cells the synthesized cells that were
@@ -36,7 +40,10 @@ lane count), runs/trial.rst (T1 to T3, placed timing and its repair),
 runs/cts_first.rst (T4, the first clock tree, stopped while its repair no
 longer converged) and runs/cts.rst (T5 to T8: the SRAM clocks hung on the
 register tree, the HB delay cells for hold, free rows in the window columns,
-and the buffer tree of ``scan_en``).
+and the buffer tree of ``scan_en``) and runs/route.rst (T9, global and
+detailed routing). T9's slack is the repair's own figure on global-route
+parasitics, and its DRC count is the detailed router's after its second
+iteration.
 
 The testbench figures, the mutant counts and coverage are recorded in
 runs/bench.rst.

@@ -1,0 +1,151 @@
+.. ============================================================================
+.. route.rst -- first routed design, run T9
+.. ============================================================================
+
+=========================
+First routed design (T9)
+=========================
+
+``make route`` took the T8 tree (runs/cts.rst) through global routing, the
+repairs on global-route parasitics and into detailed routing on M1 to M7,
+which did not finish in the session. Filler cells, the ECO stage, the GDS and a
+whole sign-off run were therefore not reached. All counts are the tools' own
+lines from ``build/flow/route.log``.
+
+Global routing
+==============
+
+Global routing met no overflow on any layer at the platform's adjustment of
+0.25:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              519159        168133           32.39%             0 /  0 /  0
+   M3              720091        194857           27.06%             0 /  0 /  0
+   M4              553959         87736           15.84%             0 /  0 /  0
+   M5              607544         43346            7.13%             0 /  0 /  0
+   M6              497725         43604            8.76%             0 /  0 /  0
+   M7              513393          1441            0.28%             0 /  0 /  0
+   Total          3411871        539117           15.80%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 407730 um
+
+The repairs on global-route parasitics found 2 slew violations (4 buffers),
+then 210 setup endpoints, of which 6 were left at the end:
+
+.. code-block:: text
+
+       0* | ... |  -67.937 |   -14722.4 |    -3872.8 |    210 | u_follower.block_top\[1\]\[43\]$_DFF_P_/D
+    final | ... |  -14.056 |   -12363.2 |      -35.3 |      6 | u_linkwr.u_link1.u_macro/addr_in[5]
+   [INFO RSZ-0046] Found 141 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 136 hold buffers.
+
+The last setup miss is the follower's hop loop into the address of the link
+SRAM ``u_link1``, whose clock arrives 13.5 ps before that of ``u_link0``
+(runs/cts.rst, T8). The antenna check found nothing; the kit has no antenna
+rules and no diode cell (GRT-0246).
+
+Detailed routing
+================
+
+Detailed routing ran on 8 threads and did not finish in the session. The
+router's own lines per iteration:
+
+.. code-block:: text
+
+   Took 499 seconds: pin_access
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 17974.
+   [INFO DRT-0267] cpu time = 04:19:57, elapsed time = 00:35:16, memory = 18330.41 (MB), peak = 20612.20 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 2410.
+   [INFO DRT-0267] cpu time = 06:22:06, elapsed time = 00:52:23, memory = 20115.07 (MB), peak = 22561.98 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1627.
+   [INFO DRT-0267] cpu time = 04:21:56, elapsed time = 00:37:46, memory = 19585.96 (MB), peak = 22561.98 (MB)
+
+The violations after the second iteration, by kind and layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     29      0     10      0      1      0
+   EOL                  0     98      0     19      0      5      0      0      0      0
+   Metal Spacing       54     24      0    195      0     22      0      1      0     10
+   Recheck              5    186      0    169      0     26      0      0      0      0
+   Short                0     72      1     53      0     12      0      0      0      3
+   eolKeepOut           0    513      0     90      0     29      0      0      0      0
+
+Nine in ten of them are on M2 and M3, the layers that reach the cells' pins.
+Each iteration took 35 to 52 minutes and cut the count by a third at best, so
+the run was not going to end within the session. Its marker file is written
+only from the fifth iteration on, so where the violations stand on the die
+is not known from this run; the density below is the suspect.
+
+Diagnosis
+=========
+
+The cell area in 10 um squares of the globally routed database (taps
+included) points to the likely cause of the slow detailed routing. The window columns under
+``cl_data[0]`` to ``cl_data[21]``, from x = 10 to 40 um and y = 90 to 130 um,
+are 79 to 99% full, against 57 to 81% in the rest of the north band, and
+hold up to 1,855 signal pins in each 100 um² (``5_1_grt.odb``, counted by an
+odb script run by hand):
+
+.. code-block:: text
+
+   cell area percent per 10x10 um square, x = 0 to 100 um (left to right)
+   y = 120   22  80  79  89  67  67  62  64  61  63
+   y = 110   51  99  93  90  57  61  61  61  63  66
+   y = 100   53  98  95  90  60  62  75  77  79  77
+   y =  90   52  98  93  90  60  61  60  61  72  68
+
+   signal pins per 10x10 um square, same squares
+   y = 120  365 1358 1262 1479 1633 1551 1616 1456 1600 1491
+   y = 110 1292 1855 1659 1699 1494 1583 1550 1541 1548 1522
+   y = 100 1349 1821 1704 1659 1651 1422 1473 1474 1492 1520
+   y =  90 1266 1779 1586 1536 1720 1608 1615 1279 1491 1558
+
+The free third row of each window entry (T7) made room for the clock and
+hold buffers, but the placer filled it with the window's own logic and hold
+buffers, so the columns are as full as before. The next floorplan keeps the
+band's density down there: a partial placement blockage over the window
+columns, or columns spread over twice the pin pitch.
+
+Sign-off trial on the globally routed database
+==============================================
+
+While detailed routing ran, ``signoff run --only`` was run on a copy of the
+configuration whose ``files.odb`` named ``5_1_grt.odb``. Its lines:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 117 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  rtl          6 of 6 items passed, 379 s
+   PASS  gatesim      24 of 24 items passed, 413 s
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  macros       11 of 11 items passed, 78 s
+   FAIL  structure    4 of 6 items passed, 52 s
+           fail constant_output: 16 constant outputs not listed under [[allow]] what = "constant_output": seg_data[48], ...
+           fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": cl_data[47], ...
+   FAIL  grid         6 of 7 items passed, 48 s
+           fail pins: 10724 supply pins are on no net of their kind (global_connect ties cells that were added late): ...
+
+The 32 bits of ``structure`` are the reserved bits of the cluster and segment
+words (interface reference, sections 3.1 and 8.1); with them listed under
+``[[allow]]`` in ``signoff/zvt.toml`` the check passed (7 of 7). The ``grid``
+failure is on cells that the repairs and the clock tree added after the
+floorplan's ``global_connect``; the finishing stage's report step runs
+``global_connect`` before it writes ``6_final.odb``. ``sdc``, ``constrained``
+and ``exceptions`` need extracted parasitics and could not run on a database
+without wires.
+
+Not done
+========
+
+Filler cells, the ECO stage, the GDS, the finishing stage and the whole
+``signoff run`` wait for a detailed route that ends. The own checks were run
+on the clock-tree database of T8 (``make own-checks``): utilization 53.0%,
+SLVT 1.67%, sliced registers 0 of 2,321 beyond 2 um, 8 of 8 chains shift, and
+the four-state reset run fails on the netlist (``signoff/pending``).
