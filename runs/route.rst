@@ -8,8 +8,8 @@ First routed design (T9)
 
 ``make route`` took the T8 tree (runs/cts.rst) through global routing, the
 repairs on global-route parasitics and into detailed routing on M1 to M7,
-which did not finish in the session. Filler cells, the ECO stage, the GDS and a
-whole sign-off run were therefore not reached. All counts are the tools' own
+which was stopped in its third iteration. Filler cells, the ECO stage, the
+GDS and a whole sign-off run were therefore not reached. All counts are the tools' own
 lines from ``build/flow/route.log``.
 
 Global routing
@@ -48,8 +48,7 @@ rules and no diode cell (GRT-0246).
 Detailed routing
 ================
 
-Detailed routing ran on 8 threads and did not finish in the session. The
-router's own lines per iteration:
+Detailed routing ran on 8 threads. The router's own lines per iteration:
 
 .. code-block:: text
 
@@ -77,8 +76,10 @@ The violations after the second iteration, by kind and layer:
    eolKeepOut           0    513      0     90      0     29      0      0      0      0
 
 Nine in ten of them are on M2 and M3, the layers that reach the cells' pins.
-Each iteration took 35 to 52 minutes and cut the count by a third at best, so
-the run was not going to end within the session. Its marker file is written
+The third iteration stood at 1,201 violations halfway, after 10 minutes. The
+run was stopped there, since at that pace it could not end within the
+session, so that its cores could take the window columns' trial (T10) to
+detailed routing. Its marker file is written
 only from the fifth iteration on, so where the violations stand on the die
 is not known from this run; the density below is the suspect.
 

@@ -63,10 +63,10 @@ own checks on any database (`make own-checks`) and `make signoff`.
 
 Open:
 
-- Detailed routing of T9 did not finish in the session: after three
-  iterations of about 35 to 50 minutes each it still had 1,627 violations
-  (runs/route.rst). The window columns under `cl_data[0:21]` are 79 to 99%
-  full; the next floorplan spreads them.
+- Detailed routing of T9 was stopped in its third iteration: the first two
+  took 35 and 52 minutes and left 17,974 and 2,410 violations, the third
+  1,627 (runs/route.rst), nine in ten of them on M2 and M3. The window
+  columns under `cl_data[0:21]` are 79 to 99% full.
 - No whole `signoff run` has been made on a routed design, so GDS, DRC, LVS,
   IR drop, power, parasitics and routed slack at both corners in both modes
   are not measured. A trial on the globally routed database passed `equiv`,
