@@ -42,7 +42,7 @@ longer converged) and runs/cts.rst (T5 to T8: the SRAM clocks hung on the
 register tree, the HB delay cells for hold, free rows in the window columns,
 and the buffer tree of ``scan_en``) and runs/route.rst (T9, global and
 detailed routing). T9's slack is the repair's own figure on global-route
-parasitics, and its DRC count is the detailed router's after its second
+parasitics, and its DRC count is the detailed router's after its third
 iteration.
 
 The testbench figures, the mutant counts and coverage are recorded in

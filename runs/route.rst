@@ -8,7 +8,7 @@ First routed design (T9)
 
 ``make route`` took the T8 tree (runs/cts.rst) through global routing, the
 repairs on global-route parasitics and into detailed routing on M1 to M7,
-which was stopped in its third iteration. Filler cells, the ECO stage, the
+which was stopped in its fourth iteration (the router's "3rd"). Filler cells, the ECO stage, the
 GDS and a whole sign-off run were therefore not reached. All counts are the tools' own
 lines from ``build/flow/route.log``.
 
@@ -63,7 +63,7 @@ Detailed routing ran on 8 threads. The router's own lines per iteration:
    [INFO DRT-0199]   Number of violations = 1627.
    [INFO DRT-0267] cpu time = 04:21:56, elapsed time = 00:37:46, memory = 19585.96 (MB), peak = 22561.98 (MB)
 
-The violations after the second iteration, by kind and layer:
+The violations after the third iteration (the router's "2nd"), by kind and layer:
 
 .. code-block:: text
 
@@ -76,7 +76,7 @@ The violations after the second iteration, by kind and layer:
    eolKeepOut           0    513      0     90      0     29      0      0      0      0
 
 Nine in ten of them are on M2 and M3, the layers that reach the cells' pins.
-The third iteration stood at 1,201 violations halfway, after 10 minutes. The
+The fourth iteration stood at 1,201 violations halfway, after 10 minutes. The
 run was stopped there, since at that pace it could not end within the
 session, so that its cores could take the window columns' trial (T10) to
 detailed routing. Its marker file is written

@@ -63,9 +63,9 @@ own checks on any database (`make own-checks`) and `make signoff`.
 
 Open:
 
-- Detailed routing of T9 was stopped in its third iteration: the first two
-  took 35 and 52 minutes and left 17,974 and 2,410 violations, the third
-  1,627 (runs/route.rst), nine in ten of them on M2 and M3. The window
+- Detailed routing of T9 was stopped in its fourth iteration: the first
+  three took 35, 52 and 38 minutes and left 17,974, 2,410 and 1,627
+  violations (runs/route.rst), nine in ten of them on M2 and M3. The window
   columns under `cl_data[0:21]` are 79 to 99% full.
 - No whole `signoff run` has been made on a routed design, so GDS, DRC, LVS,
   IR drop, power, parasitics and routed slack at both corners in both modes
