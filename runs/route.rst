@@ -8,8 +8,9 @@ First routed design (T9)
 
 ``make route`` took the T8 tree (runs/cts.rst) through global routing, the
 repairs on global-route parasitics and into detailed routing on M1 to M7,
-which was stopped in its fourth iteration (the router's "3rd"). Filler cells, the ECO stage, the
-GDS and a whole sign-off run were therefore not reached. All counts are the tools' own
+which was stopped in its fourth iteration (the router's "3rd"). Filler
+cells, the ECO stage, the GDS and a whole sign-off run were therefore not
+reached. All counts are the tools' own
 lines from ``build/flow/route.log``.
 
 Global routing
@@ -63,7 +64,8 @@ Detailed routing ran on 8 threads. The router's own lines per iteration:
    [INFO DRT-0199]   Number of violations = 1627.
    [INFO DRT-0267] cpu time = 04:21:56, elapsed time = 00:37:46, memory = 19585.96 (MB), peak = 22561.98 (MB)
 
-The violations after the third iteration (the router's "2nd"), by kind and layer:
+The violations after the third iteration (the router's "2nd"), by kind and
+layer:
 
 .. code-block:: text
 
