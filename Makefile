@@ -165,6 +165,11 @@ pictures: place
 	done; \
 	ls $(BUILD)/pictures/*.png
 
+# Cell area and signal pins per 10 um square of a database (ZVT_ODB)
+.PHONY: density-map
+density-map:
+	openroad -no_splash -threads 1 -exit scripts/density_map.tcl
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)

@@ -93,8 +93,8 @@ included) points to the likely cause of the slow detailed routing. The window
 columns under ``cl_data[0]`` to ``cl_data[21]``, from x = 10 to 40 um and
 y = 90 to 130 um,
 are 79 to 99% full, against 57 to 81% in the rest of the north band, and
-hold up to 1,855 signal pins in each 100 um² (``5_1_grt.odb``, counted by an
-odb script run by hand):
+hold up to 1,855 signal pins in each 100 um² (``make density-map`` with
+``ZVT_ODB`` naming ``5_1_grt.odb``):
 
 .. code-block:: text
 
