@@ -166,3 +166,12 @@ The setup misses are again from ungated registers to the gated
 address (-10.7 ps). The paths that leave the ``stage1`` registers have 263 ps
 to spare and its gate's enable 555 ps, so the gated clock of ``stage1`` could
 be delayed instead; that is left to the routed design's repair.
+
+A trial on the T8 tree sized the buffer of the earlier link SRAM down
+(BUFx12 to BUFx2) to bring the two link SRAM clocks together. In that session
+(both corners loaded, placement parasitics with the platform's clock wire
+estimate, not M5's) the two arrivals went from 432.0 and 400.8 ps to 432.0 and
+420.1 ps, but setup at the slow corner fell from -35.2 to -44.2 ps and hold
+from +3.9 to -46.2 ps, since the later SRAM clock also delays the paths out of
+that SRAM and tightens hold at its inputs. It was not used; the ECO stage does
+not size SRAM clock buffers.
