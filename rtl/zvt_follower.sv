@@ -424,18 +424,23 @@ module zvt_follower (
 
   // Hop count and truncation
   always_ff @(posedge clk) begin
-    if (in_init) begin
+    if (reset) begin
       hops      <= 11'd0;
       truncated <= 1'b0;
-    end
-    if (in_start | in_visit) begin
-      hops <= hops + 11'd1;
-    end
-    if (in_start & last_hop) begin
-      truncated <= 1'b1;
-    end
-    if (in_visit & ~advance & last_hop) begin
-      truncated <= (found & (length != 4'd8)) | next_valid;
+    end else begin
+      if (in_init) begin
+        hops      <= 11'd0;
+        truncated <= 1'b0;
+      end
+      if (in_start | in_visit) begin
+        hops <= hops + 11'd1;
+      end
+      if (in_start & last_hop) begin
+        truncated <= 1'b1;
+      end
+      if (in_visit & ~advance & last_hop) begin
+        truncated <= (found & (length != 4'd8)) | next_valid;
+      end
     end
   end
 
@@ -446,22 +451,33 @@ module zvt_follower (
     if (in_idle & frame_valid) begin
       current <= 9'(frame_count - 10'd1);
     end
-    if (in_init) begin
-      length <= 4'd0;
-    end
-    if (in_start) begin
-      length <= 4'd1;
-    end
     if (in_start | in_visit) begin
       previous <= current;
     end
     if (in_visit) begin
       if (advance) begin
         current <= chosen;
-        length  <= length + 4'd1;
       end else begin
         current <= next_start;
-        length  <= 4'd0;
+      end
+    end
+  end
+
+  // The walk length and the hop count are cleared by reset too: their next
+  // state reads both polarities of their own bits, so a four-state netlist
+  // would carry an unknown from power-up into seg_valid
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      length <= 4'd0;
+    end else if (in_init) begin
+      length <= 4'd0;
+    end else if (in_start) begin
+      length <= 4'd1;
+    end else if (in_visit) begin
+      if (advance) begin
+        length <= length + 4'd1;
+      end else begin
+        length <= 4'd0;
       end
     end
   end
