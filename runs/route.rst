@@ -152,4 +152,6 @@ Filler cells, the ECO stage, the GDS, the finishing stage and the whole
 ``signoff run`` wait for a detailed route that ends. The own checks were run
 on the clock-tree database of T8 (``make own-checks``): utilization 53.0%,
 SLVT 1.67%, sliced registers 0 of 2,321 beyond 2 um, 8 of 8 chains shift, and
-the four-state reset run fails on the netlist (``signoff/pending``).
+the four-state reset run failed on the netlist (seg_valid unknown from cycle
+57), which the reset of commit 5304b77 on 15 follower registers cures on the
+new RTL's floorplan netlist.

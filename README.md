@@ -37,7 +37,7 @@ the commits before it that this README names.
 | Static IR drop | at most 3% (block's own design share 1.5%) | not measured: needs the routed design | open |
 | Sliced registers | within 2 um of their sites after routing | 0 of 2,321 beyond 2 um after the clock tree (worst 0.054 um); not routed | `make own-checks` on the tree of T8 |
 | Scan chains | eight, seven on `clk` and one on `ring_clk` | eight chains shift, 823 to 1,426 flops | `make own-checks` on the tree of T8 |
-| No unknown control output after reset (four-state) | none | RTL: none in 2,800 cycles; netlist of the tree of T8: `seg_valid` unknown from cycle 57 (a miss in signoff/pending, see Status) | `make check-reset-rtl`, `make own-checks` |
+| No unknown control output after reset (four-state) | none | RTL and the floorplan netlist of commit 5304b77: none in 2,800 cycles; netlist of the tree of T8 (RTL before 5304b77): `seg_valid` unknown from cycle 57 | `make check-reset-rtl`, `scripts/reset_xcheck.sh netlist`, `make own-checks` |
 
 ## Status
 
@@ -47,10 +47,13 @@ globally routed at full size at 941 ps. Continuous integration checks the
 bench, mutants and coverage, and the placed design's constraints, floorplan
 and scan chains.
 
-RTL freeze: the RTL is frozen at commit d109ced, the last commit that changed
-`rtl/`. The outline is fixed in flow/config.mk (`DIE_AREA`, `CORE_AREA`) at
-the trial synthesis's 53% starting utilization and 1.6:1. An RTL change from
-here on needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit 5304b77, whose one change (a reset on
+the follower's walk length and hop count) the four-state reset run on the
+netlist asked for. The layout runs T8 and T9 were built from the RTL before
+it (commit d109ced). The outline is fixed in flow/config.mk (`DIE_AREA`,
+`CORE_AREA`) at the trial synthesis's 53% starting utilization and 1.6:1. An
+RTL change from here on needs a reason from a report, a review or a failing
+test.
 
 Closed: specification, interface reference, reference model, RTL at
 `LANES` = 8, testbench, constraints for both modes and the flow's own SDC
@@ -78,11 +81,12 @@ Open:
   into the link SRAM `u_link1` and on registers behind the `u_search`
   `stage1` clock gate; the ECO stage's useful skew on that gate and the
   balance of the two link SRAM clocks are the planned fixes.
-- The four-state reset run fails on the netlists: 15 follower registers
-  (`u_follower.length`, `u_follower.hops`) are cleared when a walk starts, not
-  by reset, and their synthesized logic reconverges an unknown that the RTL
-  run does not show. Giving them a reset is the one RTL change after the
-  freeze that a failing test asks for; it is not made yet.
+- The four-state reset run failed on the netlists of T8: 15 follower
+  registers (`u_follower.length`, `u_follower.hops`) were cleared only when a
+  walk starts, and their synthesized logic carried an unknown from power-up
+  into `seg_valid`. Commit 5304b77 gives them a reset; the run then passes on
+  the scan-inserted floorplan netlist of the new RTL. No layout of the new
+  RTL exists yet.
 - The sustained rate of frames sent back to back is paced by the walk (a walk
   of L clusters costs L + 1 cycles), at 1,300 cycles per 1,000 clusters on the
   workload; the specification's section on throughput gives the reason.
