@@ -30,20 +30,24 @@ T9    8         global route -14.1    -35       not timed    0          1,627 13
                 (detailed
                 route not
                 finished)
+T10   8         global route -14.0    -21       not timed    0          --    13,916     50,780
+                (detailed
+                route
+                stopped)
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
 Area is the synthesized cell area and cells the synthesized cells that were
-placed. From T5 on, slack after the clock tree is taken in one session for
-each corner, setup at the slow corner and hold at the fast one, with the SDC
-read again on the built tree. The records are runs/lanes.rst (T1 and T2, the
-lane count), runs/trial.rst (T1 to T3, placed timing and its repair),
+placed. From T5 on, slack after the clock tree is taken in one session for each
+corner, setup at the slow corner and hold at the fast one, with the SDC read
+again on the built tree. The records are runs/lanes.rst (T1 and T2, the lane
+count), runs/trial.rst (T1 to T3, placed timing and its repair),
 runs/cts_first.rst (T4, the first clock tree, stopped while its repair no
 longer converged) and runs/cts.rst (T5 to T8: the SRAM clocks hung on the
 register tree, the HB delay cells for hold, free rows in the window columns,
-and the buffer tree of ``scan_en``) and runs/route.rst (T9, global and
-detailed routing). T9's slack is the repair's own figure on global-route
-parasitics, and its DRC count is the detailed router's after its third
-iteration.
+and the buffer tree of ``scan_en``) and runs/route.rst (T9, global and detailed
+routing; T10, window columns spread, not kept). T9's slack is the repair's own
+figure on global-route parasitics, and its DRC count is the detailed router's
+after its third iteration.
 
 The testbench figures, the mutant counts and coverage are recorded in
 runs/bench.rst.

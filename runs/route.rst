@@ -1,5 +1,5 @@
 .. ============================================================================
-.. route.rst -- first routed design, run T9
+.. route.rst -- routing runs T9 and T10
 .. ============================================================================
 
 =========================
@@ -89,7 +89,7 @@ Diagnosis
 =========
 
 The cell area in 10 um squares of the globally routed database (taps
-included) points to the likely cause of the slow detailed routing. The window
+included) pointed to a likely cause of the slow detailed routing. The window
 columns under ``cl_data[0]`` to ``cl_data[21]``, from x = 10 to 40 um and
 y = 90 to 130 um,
 are 79 to 99% full, against 57 to 81% in the rest of the north band, and
@@ -112,9 +112,32 @@ hold up to 1,855 signal pins in each 100 um² (``make density-map`` with
 
 The free third row of each window entry (T7) made room for the clock and
 hold buffers, but the placer filled it with the window's own logic and hold
-buffers, so the columns are as full as before. The next floorplan keeps the
-band's density down there: a partial placement blockage over the window
-columns, or columns spread over twice the pin pitch.
+buffers, so the columns are as full as before.
+
+T10: window columns spread
+==========================
+
+T10 tested that suspicion in a scratch copy of the repository: the window and
+fit columns stood at twice the pin pitch east of ``cl_data[0]`` (a
+``column_spread`` of 2 in ``flow/slices.tcl``), all else as T9, and were
+taken through placement (+10.1 ps with ideal clocks), the clock tree and
+global routing (no overflow, 389,919 um, setup -14.0 ps after the repairs,
+on the address of ``u_link0``) into detailed routing. The window squares
+were 77 to 84% full at global routing, against 89 to 99% in T9. The detailed
+router's first iteration went no better:
+
+.. code-block:: text
+
+   T9    Completing 50% with 3691 violations.   elapsed time = 00:11:12
+   T9    Completing 80% with 9415 violations.   elapsed time = 00:25:46
+   T10   Completing 50% with 3778 violations.   elapsed time = 00:14:18
+   T10   Completing 80% with 9075 violations.   elapsed time = 00:29:22
+
+So the density of the window columns is not what makes detailed routing
+slow, and the change was not kept. T10 was stopped with the session. Where
+the violations stand is the next thing to learn: a route with
+``-drc_report_iter_step 1`` writes the router's markers after its first
+iteration.
 
 Sign-off trial on the globally routed database
 ==============================================

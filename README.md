@@ -69,7 +69,9 @@ Open:
 - Detailed routing of T9 was stopped in its fourth iteration: the first
   three took 35, 52 and 38 minutes and left 17,974, 2,410 and 1,627
   violations (runs/route.rst), nine in ten of them on M2 and M3. The window
-  columns under `cl_data[0:21]` are 79 to 99% full.
+  columns under `cl_data[0:21]` are 79 to 99% full, but a trial with them
+  spread (T10) routed no faster, so where the violations stand is still to
+  be found.
 - No whole `signoff run` has been made on a routed design, so GDS, DRC, LVS,
   IR drop, power, parasitics and routed slack at both corners in both modes
   are not measured. A trial on the globally routed database passed `equiv`,
