@@ -16,8 +16,9 @@ The targets of the specification are compared with the measured results in
 the following table. Every figure names the run that gave it (runs/index.rst).
 Slack after the clock tree is taken in one session for each corner with
 placement parasitics; figures that rest on the abstract fakeram views of the
-SRAMs are estimates. The figures come from the build of commit 6dc8306 and
-the commits before it that this README names.
+SRAMs are estimates. The layout figures come from the build of commit
+6dc8306 (runs T8 to T10, RTL of commit d109ced); the bench, mutant and
+coverage figures were taken again at commit 5304b77 and did not change.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
