@@ -11,6 +11,8 @@ SHELL       := /bin/bash
 
 FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   := 8
+# Detailed routing is most of the run and nothing else runs beside it
+ROUTE_CORES := 12
 RTL         ?= $(sort $(wildcard rtl/*.sv))
 
 # Scan insertion is left out (ZVT_SCAN=0) only for a trial on a partial netlist
@@ -121,7 +123,7 @@ cts: place
 	$(call run_stage,cts,Clock tree,place,$(CTS_INPUTS),do-cts,4_cts.odb,$(DONT_USE_LATE),)
 
 route: cts
-	$(call run_stage,route,Routing,cts,$(ROUTE_INPUTS),do-route,5_route.odb,$(DONT_USE_LATE),rm -f $(RESULTS)/5_route_preeco.odb &&)
+	$(call run_stage,route,Routing,cts,$(ROUTE_INPUTS),NUM_CORES=$(ROUTE_CORES) do-route,5_route.odb,$(DONT_USE_LATE),rm -f $(RESULTS)/5_route_preeco.odb &&)
 
 # The ECO starts from the routed database as the route stage wrote it, kept as
 # 5_route_preeco.odb, and writes 5_route.odb for the finishing stage.
@@ -153,11 +155,20 @@ place-check: place
 	done; \
 	exit $$status
 
-# Floorplan and placement pictures for review
-.PHONY: pictures
+# Layout pictures for review: floorplan and placement, or the finished layout
+PICTURE_STAGES ?= 2_floorplan 3_3_place_gp 3_place
+
+.PHONY: pictures pictures-final
+pictures-final: final
+	@$(MAKE) --no-print-directory pictures-only PICTURE_STAGES=6_final
+
 pictures: place
+	@$(MAKE) --no-print-directory pictures-only
+
+.PHONY: pictures-only
+pictures-only:
 	@mkdir -p $(BUILD)/pictures
-	@for stage in 2_floorplan 3_3_place_gp 3_place; do \
+	@for stage in $(PICTURE_STAGES); do \
 	  ( cd $(BUILD)/pictures && \
 	    ZVT_DATABASE=$(CURDIR)/$(RESULTS)/$$stage.odb ZVT_PICTURE=$$stage QT_QPA_PLATFORM=offscreen \
 	      openroad -no_splash -gui -exit $(CURDIR)/flow/pictures.tcl > $$stage.log 2>&1 ) \

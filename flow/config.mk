@@ -121,6 +121,17 @@ export HOLD_SLACK_MARGIN      = 10
 # routing
 export PRE_GLOBAL_ROUTE_TCL   = $(ZVT_FLOW)/grt_pre.tcl
 
+# Global routing derates M2 and M3, the layers that reach the cells' pins,
+# more than the platform's 0.25, and the layers above less, so that fewer
+# wires are left for the detailed router to fit between pins (T9: nine in
+# ten of its violations stood on M2 and M3). Set in grt_pre.tcl, so that the
+# placer's routability estimate is unchanged.
+export ZVT_GRT_ADJUST         = M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+
+# The router writes its markers after every iteration, so that where the
+# violations stand is known from the first one on
+export DETAILED_ROUTE_ARGS    = -verbose 1 -drc_report_iter_step 1
+
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------

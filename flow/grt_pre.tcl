@@ -1,5 +1,5 @@
 # ==============================================================================
-# grt_pre.tcl  Sliced registers kept in their columns through route repair
+# grt_pre.tcl  Sliced registers kept in their columns; global routing layer adjustments
 # ==============================================================================
 
 # The repairs after global routing resize cells and legalize with
@@ -14,4 +14,10 @@ if {[info commands ::zvt::dpl_unwrapped] eq ""} {
     ::zvt::slices::repack
     ::zvt::dpl_unwrapped {*}$args
   }
+}
+
+# Layer adjustments for global routing (ZVT_GRT_ADJUST: layer and value pairs)
+foreach {layer adjust} $::env(ZVT_GRT_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjust
+  puts "zvt: global routing adjustment $adjust on $layer"
 }
