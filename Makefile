@@ -131,7 +131,7 @@ eco: route
 	$(call run_stage,eco,ECO,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,5_route.odb,$(DONT_USE_LATE),{ [ -f $(RESULTS)/5_route_preeco.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_preeco.odb; } &&)
 
 final: eco
-	$(call run_stage,final,Finishing,eco,$(FINAL_INPUTS),do-finish,6_final.odb,$(DONT_USE_LATE),)
+	$(call run_stage,final,Finishing,eco,$(FINAL_INPUTS),do-finish do-gds,6_final.gds,$(DONT_USE_LATE),)
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design
@@ -175,6 +175,20 @@ pictures-only:
 	    || { echo "pictures: $$stage failed, see $(BUILD)/pictures/$$stage.log"; exit 1; }; \
 	done; \
 	ls $(BUILD)/pictures/*.png
+
+# SRAM clock pins and register arrivals of the final database at each corner
+# (design review R12), one corner a session
+.PHONY: clock-final
+clock-final:
+	@mkdir -p $(BUILD)/clock
+	@for corner in slow fast; do \
+	  libs="$$($(ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: //p")"; \
+	  ZVT_CORNER=$$corner ZVT_LIBS="$$libs" ZVT_ODB=$(RESULTS)/6_final.odb ZVT_SPEF=$(RESULTS)/6_final.spef \
+	  ZVT_CLOCK_REPORT=$(BUILD)/clock/6_final_$$corner.rpt \
+	    openroad -no_splash -threads 4 -exit scripts/clock_final.tcl > $(BUILD)/clock/$$corner.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/clock/$$corner.log; echo "clock-final: $$corner failed"; exit 1; }; \
+	  cat $(BUILD)/clock/6_final_$$corner.rpt; \
+	done
 
 # Cell area and signal pins per 10 um square of a database (ZVT_ODB)
 .PHONY: density-map
@@ -261,6 +275,7 @@ OWN_FLOORPLAN  = $(or $(ZVT_FLOORPLAN_ODB),$(RESULTS)/2_floorplan.odb)
 OWN_TCL        = openroad -no_splash -threads 4 -exit
 OWN_FAULTS     = $(OWN)/fault
 SIGNOFF_OUT   := build/signoff/zvt
+SIGNOFF_FLAGS ?=
 
 .PHONY: check-utilization check-reset-rtl own-checks own-checks-faults signoff
 
@@ -327,14 +342,16 @@ own-checks-faults:
 	$(call own_fault,reset_xcheck,^FAIL +xcheck_cl_ready); \
 	exit $$missed
 
-# The whole flow to GDS, then signoff run and the own checks, outside CI. The
+# The whole flow to GDS, then signoff run and the own checks, outside CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures. The
 # own checks run whatever the verdict, and a non-zero exit of signoff or a
 # failed own check fails the target at the end.
 signoff: final
 	@mkdir -p build/signoff
 	@rm -f build/signoff/zvt.exit
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/zvt.log \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/zvt.log \
 	  || status=$$?; \
 	echo $$status > build/signoff/zvt.exit
 	-@$(MAKE) --no-print-directory own-checks ZVT_ODB=$(RESULTS)/6_final.odb

@@ -113,6 +113,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ZVT_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# Repair aims 10 ps past zero: sign-off's extraction read -6.9 ps on a path
+# that the repair at global routing left at +0.019 ps (T11)
+export SETUP_SLACK_MARGIN     = 10
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

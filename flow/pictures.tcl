@@ -18,7 +18,8 @@ gui::set_display_controls "Misc/Scale bar"   visible true
 # The offscreen view has no size of its own, so the area is always given
 set die        [[ord::get_db_block] getDieArea]
 set area       [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-set resolution [expr {[ord::dbu_to_microns [$die xMax]] / 1600.0}]
+set width      [expr {[info exists ::env(ZVT_PICTURE_WIDTH)] ? $::env(ZVT_PICTURE_WIDTH) : 1600}]
+set resolution [expr {[ord::dbu_to_microns [$die xMax]] / double($width)}]
 
 # Grid, SRAMs and pins
 save_image -area $area -resolution $resolution [file join [pwd] ${prefix}_grid.png]

@@ -226,8 +226,14 @@ proc ::scan::stitch {chain_clocks report_file} {
   foreach index [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $index] clock order
 
-    # scan_in, past its port buffer
-    set net   [[$block findBTerm "scan_in\[$index\]"] getNet]
+    # scan_in, past its port buffer. The flow buffers no input that is
+    # unconnected or held by case analysis, so the buffer is made here.
+    set port  [$block findBTerm "scan_in\[$index\]"]
+    set net   [$port getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in$index"]
+      $port connect $net
+    }
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -236,6 +242,19 @@ proc ::scan::stitch {chain_clocks report_file} {
     }
     if {[llength $loads] == 1 && [::scan::kind [[lindex $loads 0] getInst]] eq "buffer"} {
       set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    } elseif {[llength $loads] == 0} {
+      set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer$index"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_buffered$index"]
+      [$buffer findITerm Y] connect $net
+      set box [$port getBBox]
+      set x   [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+      set y   [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      utl::error FLW 967 "scan_stitch: scan_in\[$index\] already drives [llength $loads] cells"
     }
 
     # QN to SI
