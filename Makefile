@@ -63,8 +63,8 @@ PLACE_INPUTS     = flow/place_pre.tcl flow/place_post.tcl flow/detail_place_pre.
                    flow/detail_place_post.tcl flow/slices.tcl \
                    $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/clock_report.tcl \
-                   flow/slices.tcl $(SDC_FLOW) $(SDC_FUNC)
-ROUTE_INPUTS     = flow/grt_pre.tcl flow/slices.tcl
+                   flow/slices.tcl flow/hold_mend.tcl $(SDC_FLOW) $(SDC_FUNC)
+ROUTE_INPUTS     = flow/grt_pre.tcl flow/grt_post.tcl flow/hold_mend.tcl flow/slices.tcl
 ECO_INPUTS       = flow/eco.tcl flow/slices.tcl $(SDC_FLOW) $(SDC_FUNC)
 FINAL_INPUTS     = flow/final_pre.tcl
 

@@ -124,6 +124,7 @@ export SETUP_SLACK_MARGIN     = 10
 # Sliced registers stay in their columns through the repairs after global
 # routing
 export PRE_GLOBAL_ROUTE_TCL   = $(ZVT_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(ZVT_FLOW)/grt_post.tcl
 
 # Global routing derates M2 and M3, the layers that reach the cells' pins,
 # more than the platform's 0.25, and the layers above less, so that fewer

@@ -26,6 +26,10 @@ report_tns
 
 repair_timing_helper
 
+# Hold endpoints that repair gave up on
+uplevel #0 [list source [file join $zvt_flow hold_mend.tcl]]
+::zvt::hold_mend::run -placement
+
 # Sliced registers that repair widened move aside before legalization
 uplevel #0 [list source [file join $zvt_flow slices.tcl]]
 ::zvt::slices::repack

@@ -254,7 +254,7 @@ proc ::scan::stitch {chain_clocks report_file} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
     } else {
-      utl::error FLW 967 "scan_stitch: scan_in\[$index\] already drives [llength $loads] cells"
+      utl::error FLW 969 "scan_stitch: scan_in\[$index\] already drives [llength $loads] cells"
     }
 
     # QN to SI
