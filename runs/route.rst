@@ -1,5 +1,5 @@
 .. ============================================================================
-.. route.rst -- routing runs T9 and T10
+.. route.rst -- routing runs T9 to T11
 .. ============================================================================
 
 =========================
@@ -178,3 +178,86 @@ SLVT 1.67%, sliced registers 0 of 2,321 beyond 2 um, 8 of 8 chains shift, and
 the four-state reset run failed on the netlist (seg_valid unknown from cycle
 57), which the reset of commit 5304b77 on 15 follower registers cures on the
 new RTL's floorplan netlist.
+
+First complete route (T11)
+==========================
+
+T11 is the first build of the frozen RTL (commit 5304b77) and the first run
+to finish detailed routing. Two changes against T9 went into it, both aimed at
+the detailed router's time on M2 and M3:
+
+- Global routing derates M2 by 0.45 and M3 by 0.35, and M4 to M7 by 0.15,
+  instead of the platform's 0.25 on every layer (``ZVT_GRT_ADJUST``, applied
+  in ``flow/grt_pre.tcl`` so that the placer's routability estimate is as
+  before).
+- Detailed routing runs on 12 threads (``ROUTE_CORES``), since nothing else
+  runs beside it, and writes its markers after every iteration.
+
+The build from synthesis to the tree took 3, 1, 11 and 6 minutes. The tree
+left setup at +0.031 ps after its repair and hold at -4.2 ps on a scan input
+(``u_window.g_entry[14].collecting[0]``), inside the flow's 10 ps margin.
+
+Global routing
+==============
+
+Global routing met no overflow, and M2 and M3 carry less than in T9:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              370764        134529           36.28%             0 /  0 /  0
+   M3              599762        181952           30.34%             0 /  0 /  0
+   M4              617719        114706           18.57%             0 /  0 /  0
+   M5              687189         52557            7.65%             0 /  0 /  0
+   M6              572159         47457            8.29%             0 /  0 /  0
+   M7              588375          1809            0.31%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 404829 um
+
+The repairs on global-route parasitics started from 256 setup endpoints at
+-65.3 ps and ended with none (+0.019 ps); hold stood at +8.96 ps, inside the
+margin, after one hold buffer.
+
+Detailed routing
+================
+
+The router's own lines per iteration:
+
+.. code-block:: text
+
+   Took 181 seconds: pin_access
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 16180.          elapsed time = 00:16:05
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 2018.           elapsed time = 00:22:27
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1199.           elapsed time = 00:14:18
+   [INFO DRT-0195] Start 3rd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 26.             elapsed time = 00:07:30
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.              elapsed time = 00:03:05
+   Took 4171 seconds: detailed_route
+
+The markers after the second iteration (2,018) stood mostly in two places:
+the channel between the link SRAMs (x = 60 to 80 um, y = 0 to 60 um), where
+their address and data pins meet the follower's hold buffers, and the
+window columns in the north-west. The table compares the two runs:
+
+================================ ============ ============
+Figure                           T9           T11
+================================ ============ ============
+M2 demand at global routing      168,133      134,529
+M3 demand at global routing      194,857      181,952
+Violations after iteration 0     17,974       16,180
+Violations after iteration 2     1,627        1,199
+Iterations 0 to 2 (min)          35, 52, 38   16, 22, 14
+CPU time, iterations 0 to 2 (h)  4.3, 6.4,    2.7, 3.8,
+                                 4.4          2.2
+Threads                          8            12
+Result                           stopped      0 violations
+================================ ============ ============
+
+Both the derating and the thread count changed between the two runs. The
+router's CPU time, which the thread count hardly changes, fell by a third to
+a half in each iteration, so the derating and the frozen RTL's netlist saved
+work and the threads shortened the rest. The route stage took 82 minutes in
+all.
