@@ -193,11 +193,29 @@ proc ::zvt::eco::unroute {before} {
 
 remove_fillers
 set before [::zvt::eco::snapshot]
+
+# The route stage's layer adjustments (grt_pre.tcl)
+foreach {layer adjust} $::env(ZVT_GRT_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjust
+}
 global_route -start_incremental
 
 ::zvt::eco::skew
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Reset synchronizer inputs
+# Shift mode times the reset pins as plain inputs, and the flow's SDC does
+# not (func bounds them by a max delay only). Their one-buffer path to the
+# first synchronizer stage, clocked 55 ps after the registers' mean, missed
+# hold in shift mode by 17.6 ps at SS (T12). A delay cell there costs nothing
+# in func, where the bound has 480 ps to spare.
+foreach stage {u_core_reset u_ring_reset} {
+  set pin [get_pins "$stage.stage1\$_DFF_P_/D"]
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+    -buffer_name zvt_eco_${stage}_delay -net_name zvt_eco_${stage}_delay_net
+  puts "eco: [get_full_name $pin] behind HB2xp67_ASAP7_75t_L"
+}
 
 # Sliced registers back in their columns before legalization
 uplevel #0 [list source [file join $zvt_flow slices.tcl]]
@@ -206,7 +224,9 @@ detailed_placement
 check_placement -verbose
 
 ::zvt::eco::unroute $before
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The few rerouted nets may cross a tile that global routing counts as full;
+# the detailed router settles it
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
