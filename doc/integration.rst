@@ -100,9 +100,10 @@ asynchronous and need no phase relation. In shift mode both run at 100 MHz.
 The block has its own clock tree from the ``clk`` pin. Because the port budgets
 count from the mean arrival of that tree at the registers, the top balances the
 clock of the port registers of the merger and of the combiner against that
-arrival. The insertion delay of the block at SS is 0.384 ns on average over
-the registers of ``clk`` (0.346 to 0.417 ns) on the built tree with placement
-parasitics (run T8); the routed figure is not measured yet.
+arrival. On the routed block at SS, the mean clock arrival that the port
+budgets count from is 0.327 ns (sign-off of run T12). Over all registers of
+``clk`` the arrival runs from 0.324 to 0.409 ns with a mean of 0.350 ns, with
+the flow's extracted parasitics (``make clock-final`` on T12).
 
 Both clocks must run while their resets are asserted (section 5).
 
@@ -240,20 +241,21 @@ shift       1             1               100 MHz        100 MHz
 ``test_mode`` stays 1 between shifts, so that the reset pins act on the logic
 directly during capture. The scan flip-flops of the kit have only an inverted
 output, and each chain therefore inverts an odd or even number of times. The
-chains after scan insertion are listed in the following table, whose figures
-come from the scan insertion run.
+chains after scan insertion are listed in the following table, from the
+stitching report of run T12 (``scan_chains.rpt``). A chain of an odd length
+inverts, so its ``scan_out`` gives the complement of the bit shifted in.
 
 ======= ============== ============== ==============
 Chain   Clock          Length         Inversions
 ======= ============== ============== ==============
-0       pending        pending        pending
-1       pending        pending        pending
-2       pending        pending        pending
-3       pending        pending        pending
-4       pending        pending        pending
-5       pending        pending        pending
-6       pending        pending        pending
-7       pending        pending        pending
+0       ``clk``        1,426          even
+1       ``clk``        1,426          even
+2       ``clk``        1,425          odd
+3       ``clk``        1,425          odd
+4       ``clk``        1,425          odd
+5       ``clk``        1,425          odd
+6       ``clk``        1,425          odd
+7       ``ring_clk``   823            odd
 ======= ============== ============== ==============
 
 The SRAM chip enables are held low in shift mode to keep the memory contents

@@ -9,8 +9,8 @@ Yambio-ZVT layout runs
 Each layout run of the full-size block is listed in the following table, with
 the stage it reached and its figures at the slow corner in ``func`` mode. Slack
 before the clock tree is taken with ideal clocks and placement parasitics.
-Overflow and DRC counts come from global and detailed routing, which only T9
-has reached. Cells are placed standard cells without taps and SRAMs.
+Overflow and DRC counts come from global and detailed routing, which T9 was
+the first to reach. Cells are placed standard cells without taps and SRAMs.
 
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 Run   ``LANES`` Stage        WNS (ps) TNS (ps)  Hold (ps)    Overflow   DRC   Area (um²) Cells
@@ -34,6 +34,10 @@ T10   8         global route -14.0    -21       not timed    0          --    13
                 (detailed
                 route
                 stopped)
+T11   8         sign-off     -6.9     -7        -52.0        0          304   13,899     51,228
+                (whole run)                     (``shift``)
+T12   8         sign-off     +0.3     0         -17.6        0          0     13,899     51,228
+                (whole run)                     (``shift``)
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
 Area is the synthesized cell area and cells the synthesized cells that were
@@ -45,9 +49,14 @@ runs/cts_first.rst (T4, the first clock tree, stopped while its repair no
 longer converged) and runs/cts.rst (T5 to T8: the SRAM clocks hung on the
 register tree, the HB delay cells for hold, free rows in the window columns,
 and the buffer tree of ``scan_en``) and runs/route.rst (T9, global and detailed
-routing; T10, window columns spread, not kept). T9's slack is the repair's own
+routing; T10, window columns spread, not kept; T11 and T12, complete routes)
+and runs/signoff.rst (the whole sign-off runs of T11 and T12). T9's slack is the repair's own
 figure on global-route parasitics, and its DRC count is the detailed router's
-after its third iteration.
+after its third iteration. From T11 on, slack, hold and DRC are sign-off's
+own figures from a whole ``signoff run`` (runs/signoff.rst): the worst of
+both modes at SS, and the markers of the kit's DRC deck in classes that stock
+blocks do not have. T11 is the first build of the frozen RTL (commit
+5304b77).
 
 The testbench figures, the mutant counts and coverage are recorded in
 runs/bench.rst.

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. route.rst -- routing runs T9 to T11
+.. route.rst -- routing runs T9 to T12
 .. ============================================================================
 
 =========================
@@ -261,3 +261,51 @@ router's CPU time, which the thread count hardly changes, fell by a third to
 a half in each iteration, so the derating and the frozen RTL's netlist saved
 work and the threads shortened the rest. The route stage took 82 minutes in
 all.
+
+Rebuild with the sign-off fixes (T12)
+=====================================
+
+T12 is built from commit 8ffca0b with the fixes that T11's sign-off run
+called for (runs/signoff.rst): M6 and M7 straps in the grid, a buffer at
+each ``scan_in`` pin with hold repair from it, setup repair aimed 10 ps past
+zero, and delay cells on the hold endpoints that repair leaves
+(``flow/hold_mend.tcl``). The RTL is unchanged. The stages took 1, 9, 7 and
+80 minutes from the floorplan on.
+
+After the tree's repair one scan input,
+``u_window.g_entry[32].collecting[21]/SI``, still missed hold by 8.8 ps, and
+the mend put one ``HB1xp67`` before it:
+
+.. code-block:: text
+
+   hold_mend: u_window.g_entry[32].collecting[21]$_DFF_P_/SI hold -8.8 ps, HB1xp67_ASAP7_75t_L inserted
+   hold_mend: 1 delay cells inserted, 0 hold endpoints left
+
+Global routing met no overflow. The new straps cut the resources of M6 from
+572,159 to 519,410 and of M7 from 588,375 to 529,039, far above the demand:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              370715        133473           36.00%             0 /  0 /  0
+   M3              599762        181082           30.19%             0 /  0 /  0
+   M4              617719        113665           18.40%             0 /  0 /  0
+   M5              687093         49618            7.22%             0 /  0 /  0
+   M6              519410         53798           10.36%             0 /  0 /  0
+   M7              529039          1434            0.27%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 403561 um
+
+The repairs on global-route parasitics, aiming at +10 ps, ended at -8.3 ps on
+11 endpoints, the worst at the address of the link SRAM ``u_link1``, and at
+-9.0 ps once the hold repair and legalization were done. Hold ended at
++9.6 ps and the mend found nothing left. Detailed routing converged as in
+T11:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16004.          elapsed time = 00:15:54
+   [INFO DRT-0199]   Number of violations = 1785.           elapsed time = 00:19:45
+   [INFO DRT-0199]   Number of violations = 1169.           elapsed time = 00:12:53
+   [INFO DRT-0199]   Number of violations = 45.             elapsed time = 00:06:46
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 3910 seconds: detailed_route

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff.rst -- whole sign-off runs on the routed design
+.. signoff.rst -- whole sign-off runs on the routed design, T11 and T12
 .. ============================================================================
 
 =====================================
@@ -69,14 +69,14 @@ levels       N/A     no hardened block inside
 The slack at each corner in each mode, in ps, is given in the following
 table.
 
-====== ======== ======= ======== =======
-Corner Setup    Hold    Setup    Hold
+====== ======== ======== ========= =========
+Corner Setup    Hold     Setup     Hold
        ``func`` ``func`` ``shift`` ``shift``
-====== ======== ======= ======== =======
-SS     -6.9     +16.9   +798.5   -52.0
-TT     +171.3   +8.4    +843.6   -43.4
-FF     +256.5   +0.3    +868.0   -36.0
-====== ======== ======= ======== =======
+====== ======== ======== ========= =========
+SS     -6.9     +16.9    +798.5    -52.0
+TT     +171.3   +8.4     +843.6    -43.4
+FF     +256.5   +0.3     +868.0    -36.0
+====== ======== ======== ========= =========
 
 The own checks of ``make signoff`` on the same database:
 
@@ -127,3 +127,115 @@ input, ``u_window.g_entry[31].collecting[21]/SI``, at -10.5 ps after the
 tree's repair and -12.2 ps after global routing's (RSZ-0064). A delay cell is
 now put before every hold endpoint that the repair leaves, where its setup
 has 80 ps to spare (``flow/hold_mend.tcl``), after both repairs.
+
+=====================================
+Sign-off of the rebuilt design (T12)
+=====================================
+
+T12 (runs/route.rst) carries the fixes above and was signed off with the same
+command from commit 8ffca0b, in a second checkout of the repository under
+/var/cache so that T11's files stayed intact meanwhile. That checkout had no
+locked copy beside it, so ``lock`` had nothing to compare there (N/A); it
+passes in the main checkout (``signoff run --only lock``). The run took 20
+minutes. Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zvt (not signed off): 27 passed; failed: slack;
+   not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The checks that changed against T11 are listed in the following table; the
+others passed in both runs.
+
+============ ============================= ==================================
+Check        T11                           T12
+============ ============================= ==================================
+drc          FAIL, 304 markers             PASS, 0 markers
+electrical   FAIL, 8 ``scan_in`` ports     PASS
+faults       FAIL, copy rebuilt            PASS
+slack        FAIL, 3 misses                FAIL, hold in ``shift`` only
+ir           PASS, VDD 0.94%               PASS, VDD 1.10% (7.67 mV)
+clocks       PASS, slew 50.3 ps            PASS, slew 51.8 ps at TT
+power        84.6 mW                       84.6 mW
+placed cells 58,812                        59,349
+============ ============================= ==================================
+
+The slack at each corner in each mode, in ps, is given in the following
+table.
+
+====== ======== ======== ========= =========
+Corner Setup    Hold     Setup     Hold
+       ``func`` ``func`` ``shift`` ``shift``
+====== ======== ======== ========= =========
+SS     +0.3     +18.3    +808.0    -17.6
+TT     +164.1   +11.1    +850.8    -10.3
+FF     +249.2   +1.2     +873.1    -8.0
+====== ======== ======== ========= =========
+
+The worst setup path is again ``u_window.set_hit[1]`` to
+``u_search.stage1_time_diff[0][32]``, now met by 0.3 ps. Both hold misses are
+the reset pins' paths to the first synchronizer stages:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_core_reset.stage1$_DFF_P_
+                    0.0170    0.0007    0.3049 ^ _87976_/CLK (SDFHx4_ASAP7_75t_L)
+                              0.0000    0.3049 v input external delay
+     2    1.1881    0.0145    0.0346    0.3684 v input218/Y (BUFx2_ASAP7_75t_L)
+                    0.0212    0.0007    0.3597 ^ u_core_reset.stage1$_DFF_P_/CLK (DFFHQNx1_ASAP7_75t_L)
+                                       -0.0176   slack (VIOLATED)
+   Startpoint: ring_rst_n (input port clocked by ring_clk)
+                                       -0.0108   slack (VIOLATED)
+
+The input delay counts from the mean clock arrival (0.305 ns), and the first
+stage is clocked 55 ps later. Shift mode times the reset pins as plain inputs
+with a minimum delay of 0, while the flow's SDC, which is ``func`` with the
+scan inputs freed, bounds them by a maximum delay and no hold check. The flow
+therefore repaired no hold on them. The misses stand in signoff/pending.
+
+The own checks of ``make signoff`` on T12:
+
+.. code-block:: text
+
+   PASS  utilization         52.9% (14041 um2 synthesized over 26525 um2 of core), target 53% +- 1.0
+   PASS  slvt_share          2.85% SLVT (1691 of 59349 standard cells, LVT 57658, RVT 0), limit 28%
+   PASS  slice_displacement  6_final: 2321 registers, 0 beyond 2.0 um, 0 missing, worst 0.162 um
+   PASS  scan_shift          8 of 8 chains shift as stitched, 823 to 1426 flops
+   PASS  reset_xcheck        netlist, 6 control and data outputs known over 2800 cycles after reset
+
+The SRAM clock pins and the registers of ``clk`` on T12's routed database,
+with the flow's extracted parasitics, one corner a session (``make
+clock-final``, times in ps):
+
+.. code-block:: text
+
+   # generated by flow/clock_report.tcl at the slow corner, times in ps
+   sram u_hist_a.u_sram.u_macro/clk 376.1 28.6
+   sram u_hist_c.u_sram.u_macro/clk 362.7 28.1
+   sram u_input.u_clu0a.u_macro/clk 422.5 31.5
+   sram u_input.u_clu0b.u_macro/clk 381.8 29.3
+   sram u_input.u_clu1a.u_macro/clk 374.9 29.2
+   sram u_input.u_clu1b.u_macro/clk 366.0 29.0
+   sram u_linkwr.u_link0.u_macro/clk 404.1 30.5
+   sram u_linkwr.u_link1.u_macro/clk 379.4 30.0
+   registers clk count 9980 min 324.4 mean 349.9 max 408.9 spread 84.5 worst_slew 56.7
+
+The SRAM clock of ``u_clu0a`` arrives 73 ps after the registers' mean, the
+latest of the eight; the paths through it meet setup and hold at every corner.
+
+ECO attempt on T12
+==================
+
+The ECO stage (``flow/eco.tcl``, ``ZVT_ECO`` = 1) was run on a copy of T12's
+routed database, with an ``HB2xp67`` before each first synchronizer stage.
+Its own timing on extracted parasitics before any change read setup +0.30 ps
+at the slow corner, as sign-off did (+0.3 ps); on T11 it had read -6.94 ps,
+exactly sign-off's figure. The first try stopped in incremental global
+routing with GRT-0116 (congestion); with the route stage's layer adjustments
+and ``-allow_congestion`` the second placed the two delay cells and 439 other
+changed cells from the hold repair, and removed the wires of 544 nets. Its
+detailed route then stood at 576,522 violations at 30% of the first
+iteration, after 6 minutes, and was stopped. The cause was not found in
+this session, so ``ZVT_ECO`` stays 0 and the stage passes the routed database
+through.
