@@ -194,7 +194,10 @@ proc ::zvt::eco::unroute {before} {
 remove_fillers
 set before [::zvt::eco::snapshot]
 
-# The route stage's layer adjustments (grt_pre.tcl)
+# The route stage's routing layers and layer adjustments (grt_pre.tcl). A
+# session that loads a database has neither, and global routing then takes
+# every layer.
+source $::env(FASTROUTE_TCL)
 foreach {layer adjust} $::env(ZVT_GRT_ADJUST) {
   set_global_routing_layer_adjustment $layer $adjust
 }

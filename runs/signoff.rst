@@ -236,6 +236,9 @@ routing with GRT-0116 (congestion); with the route stage's layer adjustments
 and ``-allow_congestion`` the second placed the two delay cells and 439 other
 changed cells from the hold repair, and removed the wires of 544 nets. Its
 detailed route then stood at 576,522 violations at 30% of the first
-iteration, after 6 minutes, and was stopped. The cause was not found in
-this session, so ``ZVT_ECO`` stays 0 and the stage passes the routed database
-through.
+iteration, after 6 minutes, and was stopped. A third try with the
+platform's routing layers set before the incremental global routing (M2 to
+M7, ``FASTROUTE_TCL``) placed the same cells and stood at the same 576,522
+violations at 30%; the router's warnings at that point name hold buffer
+nets near x = 169 um, y = 91 um. The cause was not found, so ``ZVT_ECO``
+stays 0 and the stage passes the routed database through.
