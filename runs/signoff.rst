@@ -172,6 +172,10 @@ TT     +164.1   +11.1    +850.8    -10.3
 FF     +249.2   +1.2     +873.1    -8.0
 ====== ======== ======== ========= =========
 
+Total negative slack is 0 in setup in both modes, and in hold 0 in ``func``
+and -28.4, -17.6 and -13.0 ps in ``shift`` at SS, TT and FF (T11: setup
+-6.9 ps in ``func`` at SS, hold in ``shift`` -213.1, -152.7 and -124.0 ps).
+
 The worst setup path is again ``u_window.set_hit[1]`` to
 ``u_search.stage1_time_diff[0][32]``, now met by 0.3 ps. Both hold misses are
 the reset pins' paths to the first synchronizer stages:
