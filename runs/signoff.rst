@@ -208,6 +208,18 @@ The own checks of ``make signoff`` on T12:
    PASS  scan_shift          8 of 8 chains shift as stitched, 823 to 1426 flops
    PASS  reset_xcheck        netlist, 6 control and data outputs known over 2800 cycles after reset
 
+``make own-checks-faults`` on T12's databases showed each of them failing on
+its bad input (an SLVT excess, a sliced register 3 um off its site, an open
+scan input, an open ``cl_ready`` register input and a narrower core):
+
+.. code-block:: text
+
+   FAIL  utilization         58.8% (14041 um2 synthesized over 23873 um2 of core), target 53% +- 1.0
+   FAIL  slvt_share          35.23% SLVT (20911 of 59349 standard cells, LVT 38438, RVT 0), limit 28%
+   FAIL  slice_displacement  faulted: 2321 registers, 1 beyond 2.0 um, 0 missing, worst 3.000 um
+   FAIL  scan_shift          7 of 8 chains shift as stitched, 823 to 1426 flops
+   FAIL  reset_xcheck        netlist, unknown or unchecked after reset: cl_ready, seg_valid, dec_valid, seg_data, dec_data
+
 The SRAM clock pins and the registers of ``clk`` on T12's routed database,
 with the flow's extracted parasitics, one corner a session (``make
 clock-final``, times in ps):
