@@ -80,3 +80,9 @@ min    = 2304
 [[goal]]
 figure = "bench_max_decision_latency"
 max    = 2304
+
+# Outline fixed at RTL freeze: 53% starting utilization at 1.6:1 gives a die
+# of 210.276 x 133.110 um
+[[goal]]
+figure = "die_area_um2"
+max    = 27990
