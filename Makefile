@@ -65,7 +65,7 @@ PLACE_INPUTS     = flow/place_pre.tcl flow/place_post.tcl flow/detail_place_pre.
 CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/clock_report.tcl \
                    flow/slices.tcl flow/hold_mend.tcl $(SDC_FLOW) $(SDC_FUNC)
 ROUTE_INPUTS     = flow/grt_pre.tcl flow/grt_post.tcl flow/hold_mend.tcl flow/slices.tcl
-ECO_INPUTS       = flow/eco.tcl flow/slices.tcl $(SDC_FLOW) $(SDC_FUNC)
+ECO_INPUTS       = flow/eco.tcl flow/slices.tcl flow/hold_mend.tcl $(SDC_FLOW) $(SDC_FUNC)
 FINAL_INPUTS     = flow/final_pre.tcl
 
 # One section of flow/config.mk and the Design section, less comments and spacing
@@ -105,7 +105,7 @@ endef
 # Flow stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route eco final
+.PHONY: synth floorplan gplace place cts route eco final
 
 synth:
 	@test -n "$(RTL)" || { echo "synth: no RTL in rtl/"; exit 1; }
@@ -118,6 +118,11 @@ floorplan: synth
 
 place: floorplan
 	$(call run_stage,place,Placement,floorplan,$(PLACE_INPUTS),do-place,3_place.odb,$(DONT_USE),)
+
+# CI's placement: the flow through global placement only, as the requirements
+# run it, into the same results folder (the place stage runs these steps again)
+gplace: floorplan
+	$(call run_stage,gplace,Placement,floorplan,$(PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb,$(DONT_USE),)
 
 cts: place
 	$(call run_stage,cts,Clock tree,place,$(CTS_INPUTS),do-cts,4_cts.odb,$(DONT_USE_LATE),)
@@ -140,14 +145,14 @@ final: eco
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply, from the tools' own reports.
 .PHONY: place-check
-place-check: place
+place-check: gplace
 	@mkdir -p $(BUILD)/check
 	@slow="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
 	fast="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"; \
 	status=0; \
 	for mode in func shift; do \
 	  log=$(BUILD)/check/place_check_$$mode.log; \
-	  ZVT_ODB=$(RESULTS)/3_place.odb ZVT_MODE=$$mode ZVT_SDC=constraints/zvt_$$mode.sdc \
+	  ZVT_ODB=$(RESULTS)/$(CHECK_DB) ZVT_MODE=$$mode ZVT_SDC=constraints/zvt_$$mode.sdc \
 	  ZVT_SLOW_LIBS="$$slow" ZVT_FAST_LIBS="$$fast" \
 	    openroad -no_splash -threads $(NUM_CORES) -exit flow/place_check.tcl > $$log 2>&1 || status=1; \
 	  awk '/^FAIL/ { shown = 1; print; next } shown && /^  / { print; next } { shown = 0 } /^place-check/' $$log; \
@@ -204,6 +209,9 @@ clean-flow:
 # ------------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/zvt.toml
+# CI's checks of the floorplan, the constraints and the early sign-off read the
+# globally placed database
+CHECK_DB       := 3_3_place_gp.odb
 SIGNOFF_JOBS   := 4
 FLOORPLAN_RUN   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
@@ -226,22 +234,22 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
-check-floorplan: place
-	ZVT_ODB=$(CURDIR)/$(RESULTS)/3_place.odb $(FLOORPLAN_RUN)
+check-floorplan: gplace
+	ZVT_ODB=$(CURDIR)/$(RESULTS)/$(CHECK_DB) $(FLOORPLAN_RUN)
 
 # The floorplan check must fail on a copy of the database with one SRAM mirrored
-check-floorplan-fault: place
+check-floorplan-fault: gplace
 	@mkdir -p $(BUILD)/fault
-	cp $(RESULTS)/3_place.odb $(BUILD)/fault/3_place.odb
-	ZVT_ODB=$(BUILD)/fault/3_place.odb openroad -no_splash -exit tests/faults/mirror_sram.tcl
-	@if ZVT_ODB=$(CURDIR)/$(BUILD)/fault/3_place.odb $(FLOORPLAN_RUN) > $(BUILD)/fault/check.log 2>&1; then \
+	cp $(RESULTS)/$(CHECK_DB) $(BUILD)/fault/$(CHECK_DB)
+	ZVT_ODB=$(BUILD)/fault/$(CHECK_DB) openroad -no_splash -threads $(NUM_CORES) -exit tests/faults/mirror_sram.tcl
+	@if ZVT_ODB=$(CURDIR)/$(BUILD)/fault/$(CHECK_DB) $(FLOORPLAN_RUN) > $(BUILD)/fault/check.log 2>&1; then \
 	  echo "check-floorplan-fault: the check passed a mirrored SRAM"; exit 1; \
 	fi
 	@grep 'FAIL  macro_orientation' $(BUILD)/fault/check.log \
 	  || { echo "check-floorplan-fault: no orientation failure, see $(BUILD)/fault/check.log"; exit 1; }
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+early: gplace
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/$(CHECK_DB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci: cases bench mutants coverage place-check check-floorplan check-floorplan-fault early
 

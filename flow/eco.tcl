@@ -2,11 +2,17 @@
 # eco.tcl  Timing fixes on the routed database
 # ==============================================================================
 
-# Reads the routed database as the route stage left it (5_route_preeco.odb),
-# times it on extracted parasitics at both corners, delays the clock of gated
-# register groups whose inputs fail and whose outputs have room (useful skew),
-# repairs setup and then hold, routes the changed nets again and writes
-# 5_route.odb for the finishing stage. Every step reports what it changed.
+# Reads the routed database as the route stage left it (5_route_preeco.odb)
+# and times it under the flow's SDC on extracted parasitics, read for each
+# corner: the figures that sign-off reads (T11 and T12: setup equal to the
+# hundredth of a ps). Where an endpoint falls short of the stage's margins,
+# it delays the clock of gated register groups whose inputs fail and whose
+# outputs have room (useful skew), repairs setup and then hold, and mends the
+# hold endpoints that repair leaves. Only the new and changed cells are
+# legalized (every other cell is locked), only their nets lose their wires,
+# and the router rebuilds those, plus the nets of any pin that it reports
+# without access (DRT-1231). Writes 5_route.odb for the finishing stage; with
+# nothing short of the margins, the database passes unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_preeco.odb 5_route.sdc
@@ -28,6 +34,12 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 namespace eval ::zvt::eco {
+  # Margins past zero that the stage repairs to, in ps, on the parasitics
+  # that sign-off extracts alike
+  variable setup_margin $::env(ZVT_ECO_SETUP_MARGIN)
+  variable hold_margin  $::env(ZVT_ECO_HOLD_MARGIN)
+  # Routing attempts, each after removing the wires of pins without access
+  variable route_tries  3
   # A delay cell on a gate's clock pin, and the room that both the paths out
   # of its registers and its enable must keep after the delay
   variable skew_cell    HB1xp67_ASAP7_75t_L
@@ -39,20 +51,47 @@ namespace eval ::zvt::eco {
 # Timing on extracted parasitics
 # ------------------------------------------------------------------------------
 
+# One extraction, read for each corner: with a single read_spef the fast
+# corner's hold read 6 ps away from sign-off's
 proc ::zvt::eco::extract {name} {
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef [file join $::env(RESULTS_DIR) $name.spef]
-  read_spef [file join $::env(RESULTS_DIR) $name.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc ::zvt::eco::worst_slacks {} {
+  set worst {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    dict set worst $corner setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    dict set worst $corner tns   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    dict set worst $corner hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  }
+  return $worst
 }
 
 proc ::zvt::eco::report {label} {
+  set worst [worst_slacks]
   foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
     puts [format "eco %-7s %-5s setup %8.2f ps  tns %10.2f ps  hold %8.2f ps" $label $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+            [dict get $worst $corner setup] [dict get $worst $corner tns] [dict get $worst $corner hold]]
   }
+  return $worst
+}
+
+# Whether any corner falls short of the stage's margins
+proc ::zvt::eco::short {worst} {
+  variable setup_margin
+  variable hold_margin
+  foreach corner {slow fast} {
+    if {[dict get $worst $corner setup] < $setup_margin || [dict get $worst $corner hold] < $hold_margin} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Worst slack of a list of pins, or a large number when none is timed
@@ -144,7 +183,7 @@ proc ::zvt::eco::skew {} {
 }
 
 # ------------------------------------------------------------------------------
-# Changed nets
+# Changed cells and nets
 # ------------------------------------------------------------------------------
 
 proc ::zvt::eco::snapshot {} {
@@ -155,33 +194,100 @@ proc ::zvt::eco::snapshot {} {
   return $state
 }
 
-# Wires of every net on an instance that is new, moved or resized
-proc ::zvt::eco::unroute {before} {
-  set nets [dict create]
-  set changed 0
+# Instances that are new, moved or resized since the snapshot
+proc ::zvt::eco::changed {before} {
+  set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Legalizes the changed instances only: every other placed instance is locked
+# for detailed placement and placed again after it
+proc ::zvt::eco::legalize {before} {
+  set changed [changed $before]
+  set move {}
+  foreach inst $changed {
+    dict set move [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $move [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $changed] instances new or changed, [llength $locked] locked for legalization"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Removes the wires of the given nets; returns how many had wires
+proc ::zvt::eco::destroy_wires {nets} {
+  set removed 0
+  foreach net $nets {
+    if {[$net isSpecial]} {
       continue
     }
-    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Wires of every net on an instance that is new, moved or resized
+proc ::zvt::eco::unroute {before} {
+  set nets [dict create]
+  set changed [changed $before]
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL"} {
         dict set nets [$net getName] $net
       }
     }
   }
-  set unrouted 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unrouted
-    }
+  set removed [destroy_wires [dict values $nets]]
+  puts "eco: [llength $changed] instances new, moved or resized; wires of $removed of [dict size $nets] nets removed"
+}
+
+# The router stops on a pin that it finds no access point for (DRT-1231),
+# also on nets that the round did not touch. The wires of that pin's net are
+# removed, and routing starts again.
+proc ::zvt::eco::route {} {
+  variable route_tries
+  set args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  puts "eco: $changed instances new, moved or resized; wires of $unrouted nets removed"
+  for {set try 1} {$try <= $route_tries} {incr try} {
+    if {![catch {detailed_route {*}$args} message]} {
+      puts "eco: detailed routing done at try $try"
+      return
+    }
+    puts "eco: detailed routing stopped at try $try: $message"
+    if {![regexp {No access point for (.+)/([^/ ]+) \(} $message -> inst_name pin_name]} {
+      error "eco: detailed routing failed: $message"
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net found for $inst_name/$pin_name: $message"
+    }
+    set net [$iterm getNet]
+    puts "eco: wires of [$net getName] removed ($inst_name/$pin_name without access): [destroy_wires [list $net]]"
+  }
+  error "eco: detailed routing failed after $route_tries tries"
 }
 
 # ------------------------------------------------------------------------------
@@ -189,7 +295,14 @@ proc ::zvt::eco::unroute {before} {
 # ------------------------------------------------------------------------------
 
 ::zvt::eco::extract 5_eco_before
-::zvt::eco::report before
+set worst [::zvt::eco::report before]
+
+if {![::zvt::eco::short $worst]} {
+  puts "eco: every corner within the margins (setup $::zvt::eco::setup_margin ps, hold $::zvt::eco::hold_margin ps), database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
 
 remove_fillers
 set before [::zvt::eco::snapshot]
@@ -204,38 +317,25 @@ foreach {layer adjust} $::env(ZVT_GRT_ADJUST) {
 global_route -start_incremental
 
 ::zvt::eco::skew
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::zvt::eco::setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::zvt::eco::hold_margin -verbose
 
-# Reset synchronizer inputs
-# Shift mode times the reset pins as plain inputs, and the flow's SDC does
-# not (func bounds them by a max delay only). Their one-buffer path to the
-# first synchronizer stage, clocked 55 ps after the registers' mean, missed
-# hold in shift mode by 17.6 ps at SS (T12). A delay cell there costs nothing
-# in func, where the bound has 480 ps to spare.
-foreach stage {u_core_reset u_ring_reset} {
-  set pin [get_pins "$stage.stage1\$_DFF_P_/D"]
-  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
-    -buffer_name zvt_eco_${stage}_delay -net_name zvt_eco_${stage}_delay_net
-  puts "eco: [get_full_name $pin] behind HB2xp67_ASAP7_75t_L"
-}
+# Hold endpoints that repair gave up on, on the parasitics as they stand
+uplevel #0 [list source [file join $zvt_flow hold_mend.tcl]]
+::zvt::hold_mend::run -none
 
-# Sliced registers back in their columns before legalization
+# Sliced registers back in their columns, then the new and changed cells
+# legalized around all others
 uplevel #0 [list source [file join $zvt_flow slices.tcl]]
 ::zvt::slices::repack
-detailed_placement
-check_placement -verbose
+::zvt::eco::legalize $before
 
 ::zvt::eco::unroute $before
 # The few rerouted nets may cross a tile that global routing counts as full;
 # the detailed router settles it
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
+::zvt::eco::route
 
 filler_placement $::env(FILL_CELLS)
 global_connect

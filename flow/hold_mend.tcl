@@ -6,7 +6,9 @@
 # input in the window at the tree stage of the frozen RTL's build (-10.5 ps).
 # Each endpoint that still fails gets a delay cell in front of its own pin,
 # if its setup slack can take the cell. Parasitics are estimated as the stage
-# estimates them (placement or global routing).
+# estimates them (placement or global routing), or, with -none, kept as they
+# stand (the ECO stage's extracted parasitics, which repair updates on the
+# nets that it changes).
 
 namespace eval ::zvt::hold_mend {
   variable cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
@@ -30,7 +32,9 @@ proc ::zvt::hold_mend::run {parasitics} {
   variable rounds
   variable count
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics $parasitics
+    if {$parasitics ne "-none"} {
+      estimate_parasitics $parasitics
+    }
     set pins [failing]
     if {[llength $pins] == 0} {
       break
@@ -44,13 +48,19 @@ proc ::zvt::hold_mend::run {parasitics} {
         puts [format "hold_mend: %s hold %.1f ps left, setup %.1f ps too short" $pin_name $hold $setup]
         continue
       }
+      # Names left by an earlier stage's mending stay taken
+      while {[[ord::get_db_block] findInst zvt_hold_mend_$count] ne "NULL"} {
+        incr count
+      }
       insert_buffer -buffer_cell $cell -load_pins $pin \
         -buffer_name zvt_hold_mend_$count -net_name zvt_hold_mend_net_$count
       puts [format "hold_mend: %s hold %.1f ps, %s inserted" $pin_name $hold $cell]
       incr count
     }
   }
-  estimate_parasitics $parasitics
+  if {$parasitics ne "-none"} {
+    estimate_parasitics $parasitics
+  }
   set left [failing]
   puts "hold_mend: $count delay cells inserted, [llength $left] hold endpoints left"
 }

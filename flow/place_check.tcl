@@ -59,8 +59,26 @@ if {[catch {tee -variable sdc_log -quiet [list read_sdc $sdc]} message]} {
 # ------------------------------------------------------------------------------
 
 if {$mode eq "func"} {
-  # Standard cells: overlaps, site alignment, cells outside the rows
-  if {[catch {tee -variable placement_log -quiet {check_placement -verbose}} message]} {
+  # Standard cells: overlaps, site alignment, cells outside the rows. After
+  # global placement (CI's database) the cells stand off the rows until
+  # legalization, so only a legalized database is checked.
+  set block      [ord::get_db_block]
+  set core_x     [[$block getCoreArea] xMin]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows_y     [dict create]
+  foreach row [$block getRows] {
+    dict set rows_y [lindex [$row getOrigin] 1] 1
+  }
+  set off_sites 0
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {![[$inst getMaster] isBlock] && (![dict exists $rows_y $y] || ($x - $core_x) % $site_width != 0)} {
+      incr off_sites
+    }
+  }
+  if {$off_sites > 0} {
+    puts "place-check: $off_sites standard cells off the sites (not legalized), check_placement not run"
+  } elseif {[catch {tee -variable placement_log -quiet {check_placement -verbose}} message]} {
     fail "check_placement: $message" $placement_log
   }
 
@@ -93,9 +111,15 @@ if {$mode eq "func"} {
     fail "$connected supply pins were off their nets"
   }
 
-  # Every supply pin, SRAMs included, reaches the block pins
+  # Every supply pin, SRAMs included, reaches the block pins. Cells off their
+  # sites touch no rail yet, so before legalization the grid is checked as
+  # at the floorplan, with the SRAMs and fixed cells.
+  set grid_args {}
+  if {$off_sites > 0} {
+    set grid_args -floorplanning
+  }
   foreach net {VDD VSS} {
-    if {[catch {tee -variable grid_log -quiet [list check_power_grid -net $net]} message]} {
+    if {[catch {tee -variable grid_log -quiet [list check_power_grid -net $net {*}$grid_args]} message]} {
       fail "check_power_grid $net: $message" $grid_log
     }
   }

@@ -16,6 +16,11 @@ if {$::env(ZVT_SCAN)} {
   utl::warn FLW 931 "ZVT_SCAN=0: no scan chains, a trial run only"
 }
 
+# The placer's timing buffers and the scan port buffers join the supply nets
+# here, so that CI's check of the globally placed database finds every
+# supply pin on its net
+global_connect
+
 # Threshold flavours, against the 28% SLVT limit
 set flavours {L 0 SL 0}
 foreach inst [[ord::get_db_block] getInsts] {

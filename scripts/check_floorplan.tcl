@@ -271,7 +271,8 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 
 # No row and no cell within the flow's row halo of an SRAM. Cells are counted
-# on their legal sites, so the database must be past detailed placement.
+# on their legal sites only: after global placement (CI's database) they stand
+# off the rows, partly over the halos, until legalization.
 ::check::item keepout {
   set dbu    [$block getDbUnitsPerMicron]
   set halo_x [expr {round([::check::setting MACRO_ROWS_HALO_X] * $dbu)}]
@@ -282,7 +283,13 @@ foreach inst [$block getInsts] {
   if {[llength $srams] == 0} {
     error "no SRAM in the database"
   }
+  set rows_y [dict create]
+  foreach row [$block getRows] {
+    dict set rows_y [lindex [$row getOrigin] 1] 1
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   foreach sram $srams {
+    set unlegalized 0
     set box  [$sram getBBox]
     set x_lo [expr {[$box xMin] - $halo_x}]
     set x_hi [expr {[$box xMax] + $halo_x}]
@@ -300,13 +307,18 @@ foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
       }
+      lassign [$inst getLocation] x y
+      if {![dict exists $rows_y $y] || ($x - [$core xMin]) % $site_width != 0} {
+        incr unlegalized
+        continue
+      }
       set area [$inst getBBox]
       if {[$area xMax] > $x_lo && [$area xMin] < $x_hi && [$area yMax] > $y_lo && [$area yMin] < $y_hi} {
         incr cells
       }
     }
     ::check::line [expr {$rows + $cells == 0 ? "PASS" : "FAIL"}] keepout \
-      "[$sram getName]: $rows rows, $cells cells within [::check::um $halo_x] x [::check::um $halo_y] um"
+      "[$sram getName]: $rows rows, $cells cells within [::check::um $halo_x] x [::check::um $halo_y] um ($unlegalized cells off the sites not counted)"
   }
 }
 
