@@ -142,12 +142,13 @@ export DETAILED_ROUTE_ARGS    = -verbose 1 -drc_report_iter_step 1
 # ------------------------------------------------------------------------------
 
 # Timing fixes on the routed database (flow/eco.tcl), on parasitics extracted
-# as sign-off extracts them; at 0, or with every corner within the margins,
-# the stage passes the routed database through unchanged
+# as sign-off extracts them; at 0, or with setup and hold met at both
+# corners, the stage passes the routed database through unchanged
 export ZVT_ECO                = 1
 
-# Margins past zero in ps: repair at global routing aimed 10 ps past zero and
-# detailed routing took setup to +0.3 ps and func hold at FF to +1.2 ps (T12)
+# Margins past zero in ps that a round repairs to: repair at global routing
+# aimed 10 ps past zero and detailed routing took setup to +0.3 ps and func
+# hold at FF to +1.2 ps (T12)
 export ZVT_ECO_SETUP_MARGIN   = 5
 export ZVT_ECO_HOLD_MARGIN    = 5
 

@@ -5,14 +5,14 @@
 # Reads the routed database as the route stage left it (5_route_preeco.odb)
 # and times it under the flow's SDC on extracted parasitics, read for each
 # corner: the figures that sign-off reads (T11 and T12: setup equal to the
-# hundredth of a ps). Where an endpoint falls short of the stage's margins,
-# it delays the clock of gated register groups whose inputs fail and whose
-# outputs have room (useful skew), repairs setup and then hold, and mends the
-# hold endpoints that repair leaves. Only the new and changed cells are
-# legalized (every other cell is locked), only their nets lose their wires,
-# and the router rebuilds those, plus the nets of any pin that it reports
-# without access (DRT-1231). Writes 5_route.odb for the finishing stage; with
-# nothing short of the margins, the database passes unchanged.
+# hundredth of a ps). Where an endpoint misses setup or hold, it delays the
+# clock of gated register groups whose inputs fail and whose outputs have
+# room (useful skew), repairs setup and then hold to the stage's margins, and
+# mends the hold endpoints that repair leaves. Only the new and changed cells
+# are legalized (every other cell is locked), only their nets lose their
+# wires, and the router rebuilds those, plus the nets of any pin that it
+# reports without access (DRT-1231). Writes 5_route.odb for the finishing
+# stage; with setup and hold met, the database passes unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_preeco.odb 5_route.sdc
@@ -82,12 +82,11 @@ proc ::zvt::eco::report {label} {
   return $worst
 }
 
-# Whether any corner falls short of the stage's margins
+# Whether any corner misses setup or hold. Every round reroutes, so a block
+# that meets timing on sign-off's parasitics passes unchanged.
 proc ::zvt::eco::short {worst} {
-  variable setup_margin
-  variable hold_margin
   foreach corner {slow fast} {
-    if {[dict get $worst $corner setup] < $setup_margin || [dict get $worst $corner hold] < $hold_margin} {
+    if {[dict get $worst $corner setup] < 0.0 || [dict get $worst $corner hold] < 0.0} {
       return 1
     }
   }
@@ -262,12 +261,34 @@ proc ::zvt::eco::unroute {before} {
   puts "eco: [llength $changed] instances new, moved or resized; wires of $removed of [dict size $nets] nets removed"
 }
 
+# The routed database keeps the guides of all nets, and with them the router
+# assigned tracks to every net again (T12's round: 553,394 guides). Only nets
+# without wires keep their guides (1,435 guides in the same round).
+proc ::zvt::eco::keep_guides {} {
+  set cleared 0
+  set kept    0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      if {[llength [$net getGuides]] > 0} {
+        $net clearGuides
+        incr cleared
+      }
+    } else {
+      incr kept
+    }
+  }
+  puts "eco: guides cleared on $cleared routed nets, $kept nets without wires to route"
+}
+
 # The router stops on a pin that it finds no access point for (DRT-1231),
 # also on nets that the round did not touch. The wires of that pin's net are
 # removed, and routing starts again.
 proc ::zvt::eco::route {} {
   variable route_tries
-  set args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  set args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
@@ -298,7 +319,7 @@ proc ::zvt::eco::route {} {
 set worst [::zvt::eco::report before]
 
 if {![::zvt::eco::short $worst]} {
-  puts "eco: every corner within the margins (setup $::zvt::eco::setup_margin ps, hold $::zvt::eco::hold_margin ps), database unchanged"
+  puts "eco: setup and hold met at both corners, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -334,6 +355,7 @@ uplevel #0 [list source [file join $zvt_flow slices.tcl]]
 # The few rerouted nets may cross a tile that global routing counts as full;
 # the detailed router settles it
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+::zvt::eco::keep_guides
 
 ::zvt::eco::route
 
