@@ -14,6 +14,16 @@
 # reports without access (DRT-1231). Writes 5_route.odb for the finishing
 # stage; with setup and hold met, the database passes unchanged.
 
+set zvt_eco_script [file normalize [info script]]
+
+# Extraction alone, in a session of its own (see ::zvt::eco::extract)
+if {[info exists ::env(ZVT_ECO_SPEF)]} {
+  read_db $::env(ZVT_ECO_DB)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ZVT_ECO_SPEF)
+  exit
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_preeco.odb 5_route.sdc
 
@@ -52,11 +62,16 @@ namespace eval ::zvt::eco {
 # ------------------------------------------------------------------------------
 
 # One extraction, read for each corner: with a single read_spef the fast
-# corner's hold read 6 ps away from sign-off's
-proc ::zvt::eco::extract {name} {
+# corner's hold read 6 ps away from sign-off's. The extraction runs in a
+# session of its own on the database as written, because extract_parasitics
+# reorders the wires of the session's database, and the router then read
+# them with 593,724 violations a third of the way through its first
+# iteration (T12).
+proc ::zvt::eco::extract {database name} {
   set spef [file join $::env(RESULTS_DIR) $name.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set log  [file join $::env(LOG_DIR) $name.log]
+  exec env ZVT_ECO_DB=$database ZVT_ECO_SPEF=$spef \
+    openroad -no_splash -threads $::env(NUM_CORES) -exit $::zvt_eco_script > $log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -315,7 +330,7 @@ proc ::zvt::eco::route {} {
 # Round
 # ------------------------------------------------------------------------------
 
-::zvt::eco::extract 5_eco_before
+::zvt::eco::extract [file join $::env(RESULTS_DIR) 5_route_preeco.odb] 5_eco_before
 set worst [::zvt::eco::report before]
 
 if {![::zvt::eco::short $worst]} {
@@ -363,8 +378,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-::zvt::eco::extract 5_eco_after
-::zvt::eco::report after
-
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+::zvt::eco::extract [file join $::env(RESULTS_DIR) 5_route.odb] 5_eco_after
+::zvt::eco::report after
