@@ -215,7 +215,8 @@ CHECK_DB       := 3_3_place_gp.odb
 SIGNOFF_JOBS   := 4
 FLOORPLAN_RUN   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: cases bench mutants coverage check-floorplan check-floorplan-fault early ci
+.PHONY: cases bench mutants coverage startup-random startup-random-fault check-floorplan \
+        check-floorplan-fault early ci
 
 # The committed cases must equal what the model generates now
 cases:
@@ -234,6 +235,21 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
+# RTL assertions from random register starts, over ZVT_STARTUP_SEEDS seeds
+startup-random:
+	ZVT_OWN_DIR=$(OWN) scripts/startup_random.sh guarded
+
+# The same run must fail with the assertions on from time 0, before reset is
+# known
+startup-random-fault:
+	@mkdir -p $(OWN_FAULTS)
+	@if ZVT_OWN_DIR=$(OWN) scripts/startup_random.sh unguarded > $(OWN_FAULTS)/startup_random.log 2>&1; then \
+	  cat $(OWN_FAULTS)/startup_random.log; \
+	  echo "startup-random-fault: the check passed with assertions on from time 0"; exit 1; \
+	fi
+	@grep -E '^FAIL +startup_random +unguarded, .*, [1-9][0-9]* with a failed assertion' $(OWN_FAULTS)/startup_random.log \
+	  || { echo "startup-random-fault: no assertion failure, see $(OWN_FAULTS)/startup_random.log"; exit 1; }
+
 check-floorplan: gplace
 	ZVT_ODB=$(CURDIR)/$(RESULTS)/$(CHECK_DB) $(FLOORPLAN_RUN)
 
@@ -251,7 +267,8 @@ check-floorplan-fault: gplace
 early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/$(CHECK_DB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: cases bench mutants coverage place-check check-floorplan check-floorplan-fault early
+ci: cases bench mutants coverage startup-random startup-random-fault place-check check-floorplan \
+    check-floorplan-fault early
 
 # ------------------------------------------------------------------------------
 # Own checks on a flow database (ZVT_ODB, default the placed one)

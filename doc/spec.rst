@@ -669,6 +669,11 @@ The RTL carries immediate assertions, which fail a run when they fire:
 * no SRAM is accessed twice in one cycle
 * at most 20 end tags are outstanding
 
+Each assertion is checked only while the core reset is low. The reset
+synchronizer has no clear, so a simulation that starts its registers at random
+holds the assertions off until three core clock edges have passed with
+``rst_n`` low, after which the synchronized reset is known.
+
 10.4 Mutants and coverage
 -------------------------
 
@@ -692,6 +697,7 @@ SLVT cells                                          at most 28% of cells
 sliced register displacement after routing          at most 2 um from the scripted site
 scan shift simulation through each chain            each chain shifts end to end
 four-state simulation (Icarus) after reset          no control output unknown
+assertions from random register starts (Verilator)  none fails once reset is known
 pin sides, keep-outs, macro orientation, scan       as in sections 7 and 9
 chains, routing layers
 =================================================== ====================================
