@@ -152,6 +152,10 @@ export ZVT_ECO                = 1
 export ZVT_ECO_SETUP_MARGIN   = 5
 export ZVT_ECO_HOLD_MARGIN    = 5
 
+# A round's routing stops after this many iterations, and the stage fails
+# if any violation is left
+export ZVT_ECO_ROUTE_ITERATIONS = 12
+
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------

@@ -279,8 +279,14 @@ proc ::zvt::eco::unroute {before} {
 # The routed database keeps the guides of all nets, and with them the router
 # assigned tracks to every net again (T12's round: 553,394 guides). Only nets
 # without wires keep their guides (1,435 guides in the same round).
+# Routed clock nets also lose the tree's non-default rule (double spacing):
+# the router held their wires to it against the M1 and M2 rails and found
+# 907 spacing violations, all between clock nets and VDD or VSS, which it
+# could not mend on nets without guides (T13's round). The same wires had
+# passed the route stage's router and sign-off's DRC.
 proc ::zvt::eco::keep_guides {} {
   set cleared 0
+  set rules   0
   set kept    0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
@@ -291,11 +297,15 @@ proc ::zvt::eco::keep_guides {} {
         $net clearGuides
         incr cleared
       }
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
+      }
     } else {
       incr kept
     }
   }
-  puts "eco: guides cleared on $cleared routed nets, $kept nets without wires to route"
+  puts "eco: guides cleared on $cleared routed nets, non-default rules on $rules, $kept nets without wires to route"
 }
 
 # The router stops on a pin that it finds no access point for (DRT-1231),
@@ -303,13 +313,17 @@ proc ::zvt::eco::keep_guides {} {
 # removed, and routing starts again.
 proc ::zvt::eco::route {} {
   variable route_tries
-  set args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
+  set args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -drc_report_iter_step 1 \
+              -droute_end_iter $::env(ZVT_ECO_ROUTE_ITERATIONS)]
   for {set try 1} {$try <= $route_tries} {incr try} {
     if {![catch {detailed_route {*}$args} message]} {
-      puts "eco: detailed routing done at try $try"
+      set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+      set left   [regexp -all -line {^violation type} [read $report]]
+      close $report
+      if {$left > 0} {
+        error "eco: detailed routing ended with $left violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
+      }
+      puts "eco: detailed routing done at try $try, 0 violations"
       return
     }
     puts "eco: detailed routing stopped at try $try: $message"
