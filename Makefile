@@ -195,6 +195,31 @@ clock-final:
 	  cat $(BUILD)/clock/6_final_$$corner.rpt; \
 	done
 
+# The flow's own timing of the final database, one mode and corner a session,
+# on the finishing stage's extraction (runs/closure.rst compares it with
+# sign-off's)
+FLOW_TIMING_MODES := func shift flow
+
+.PHONY: flow-timing
+flow-timing:
+	@mkdir -p $(BUILD)/timing
+	@status=0; \
+	for corner in slow fast; do \
+	  libs="$$($(ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: //p")"; \
+	  for mode in $(FLOW_TIMING_MODES); do \
+	    ZVT_MODE=$$mode ZVT_CORNER=$$corner ZVT_LIBS="$$libs" ZVT_ODB=$(RESULTS)/6_final.odb \
+	    ZVT_SPEF=$(RESULTS)/6_final.spef ZVT_SDC=constraints/zvt_$$mode.sdc ZVT_CONSTRAINTS=$(CURDIR)/constraints \
+	    ZVT_REPORT=$(BUILD)/timing/$${mode}_$$corner.rpt \
+	      openroad -no_splash -threads 2 -exit scripts/flow_timing.tcl > $(BUILD)/timing/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in slow fast; do for mode in $(FLOW_TIMING_MODES); do \
+	  head -n 1 $(BUILD)/timing/$${mode}_$$corner.rpt 2>/dev/null | grep '^flow_timing' \
+	    || { echo "flow-timing: $$mode $$corner gave no figures, see $(BUILD)/timing/$${mode}_$$corner.log"; status=1; }; \
+	done; done; \
+	exit $$status
+
 # Cell area and signal pins per 10 um square of a database (ZVT_ODB)
 .PHONY: density-map
 density-map:
@@ -367,14 +392,15 @@ own-checks-faults:
 	$(call own_fault,reset_xcheck,^FAIL +xcheck_cl_ready); \
 	exit $$missed
 
-# The whole flow to GDS, then signoff run and the own checks, outside CI.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the figures. The
-# own checks run whatever the verdict, and a non-zero exit of signoff or a
-# failed own check fails the target at the end.
+# The whole flow to GDS, the hand-off views, then signoff run and the own
+# checks, outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the figures. The own checks run whatever the verdict, and
+# a non-zero exit of signoff or a failed own check fails the target at the
+# end. Sign-off holds the committed views equal to the built ones.
 signoff: final
 	@mkdir -p build/signoff
 	@rm -f build/signoff/zvt.exit
+	@$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/zvt.log \
 	  || status=$$?; \
@@ -386,3 +412,194 @@ signoff: final
 	  > build/signoff/summary.txt; \
 	cat build/signoff/summary.txt; \
 	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(OWN)/own_checks.txt)" -eq 5 ]
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The views read the final database as it stands. VIEWS_AFTER names a target
+# to run first (final, to rebuild the database when its inputs change).
+VIEWS          := build/views
+VIEWS_DB       ?= $(RESULTS)/6_final.odb
+VIEWS_GDS      ?= $(RESULTS)/6_final.gds
+VIEWS_AFTER    ?=
+VIEWS_MODES    := func shift
+VIEWS_CORNERS  := SS TT FF
+VIEWS_KIT_SS   := WC
+VIEWS_KIT_TT   := TC
+VIEWS_KIT_FF   := BC
+# One thread a session, four sessions at a time
+VIEWS_JOBS     := 4
+VIEWS_TCL       = openroad -no_splash -threads 1 -exit
+VIEWS_MODELS    = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/zvt_$(mode)_$(corner).lib))
+VIEWS_FILES     = $(VIEWS)/layout.done $(VIEWS)/zvt.gds $(VIEWS_MODELS) \
+                  $(foreach mode,$(VIEWS_MODES),$(VIEWS)/zvt_$(mode).sdc)
+# Committed views, renewed by views-update
+VIEWS_KEPT      = zvt.lef zvt_pins.tsv $(notdir $(VIEWS_MODELS))
+
+# The view check: modes and corners timed, and the largest difference allowed
+# between a port's slack through the model and the block's nominal slack.
+# Output hold has its own bound, because the model's single clock-to-output
+# arc is the late one.
+VIEWS_CHECKED              := SS FF
+VIEWS_BOUND_PS             := 10
+VIEWS_OUTPUT_HOLD_BOUND_PS := 20
+VIEWS_CHECKS                = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECKED),$(mode)_$(corner)))
+
+.PHONY: views views-files views-update views-check views-check-fault
+
+# The routed pins must equal the committed pin table
+views_pins = diff -u views/zvt_pins.tsv $(1) || { echo "views: the routed pins differ from views/zvt_pins.tsv"; exit 1; }
+
+views: $(VIEWS_AFTER)
+	@test -f $(VIEWS_DB) || { echo "views: no routed database $(VIEWS_DB)"; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files || exit 1; \
+	echo "views: built in $$(( $$(date +%s) - start )) s, in $(VIEWS)"
+	@$(call views_pins,$(VIEWS)/zvt_pins.tsv)
+
+views-files: $(VIEWS_FILES)
+
+# Copies the built LEF, pin table and timing models into views/ for a commit
+views-update:
+	@for file in $(VIEWS_KEPT); do \
+	  test -f $(VIEWS)/$$file || { echo "views-update: no $(VIEWS)/$$file, run make views"; exit 1; }; \
+	done
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEWS_KEPT)) views/
+
+# Liberty files of a corner, from the platform and the flow's SRAM views. The
+# list keeps its date while its content stands, so that the models are not
+# rewritten when flow/config.mk only gets a new date.
+$(VIEWS)/libs_%.txt: flow/config.mk
+	@mkdir -p $(@D)
+	@$(ORFS) print-$(VIEWS_KIT_$*)_NLDM_LIB_FILES print-ZVT_FAKERAM_LIBS \
+	  | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | sed '/^$$/d' > $@.tmp
+	@test $$(wc -l < $@.tmp) -gt 2 || { echo "$@: no Liberty files for corner $*"; exit 1; }
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+# Netlists, LEF, pin table and parasitics
+$(VIEWS)/layout.done: $(VIEWS_DB) scripts/views_layout.tcl scripts/views_pins.tcl
+	@mkdir -p $(@D)
+	@rules="$$($(ORFS) print-RCX_RULES | sed -n 's/^RCX_RULES: //p')"; \
+	ZVT_ODB=$(VIEWS_DB) ZVT_VIEWS=$(VIEWS) ZVT_RCX_RULES="$$rules" ZVT_CORNERS="$(VIEWS_CORNERS)" \
+	  $(VIEWS_TCL) scripts/views_layout.tcl > $(VIEWS)/layout.log 2>&1 \
+	  || { tail -n 20 $(VIEWS)/layout.log; echo "views: layout views failed"; exit 1; }
+	@touch $@
+
+$(VIEWS)/zvt.gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/zvt_%.sdc: constraints/zvt_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The models' constraints: the mode's, with scan_en held at the scan flops,
+# less the ports' driving cells and loads
+$(VIEWS)/model_%.sdc: constraints/zvt_%.sdc scripts/views_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/views_sdc.tcl $< $@ model
+
+.SECONDEXPANSION:
+
+views_mode   = $(word 1,$(subst _, ,$*))
+views_corner = $(word 2,$(subst _, ,$*))
+
+# One mode and corner a session
+$(VIEWS)/zvt_%.lib: $(VIEWS)/layout.done scripts/views_model.tcl \
+                    $$(VIEWS)/model_$$(views_mode).sdc $$(VIEWS)/libs_$$(views_corner).txt
+	@ZVT_ODB=$(VIEWS_DB) ZVT_SPEF=$(VIEWS)/zvt_$(views_corner).spef ZVT_SDC=$(VIEWS)/model_$(views_mode).sdc \
+	ZVT_MODE=$(views_mode) ZVT_CORNER=$(views_corner) ZVT_LIBS="$$(cat $(VIEWS)/libs_$(views_corner).txt)" \
+	ZVT_MODEL=$@ $(VIEWS_TCL) scripts/views_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(VIEWS)/model_$*.log; echo "views: model $* failed"; exit 1; }
+	@echo "views: $@"
+
+# ------------------------------------------------------------------------------
+# View check
+# ------------------------------------------------------------------------------
+
+VIEWS_CHECK := $(VIEWS)/check
+
+# The block's constraints, with scan_en held at the scan flops as for the models
+$(VIEWS_CHECK)/block_%.sdc: constraints/zvt_%.sdc scripts/views_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/views_sdc.tcl $< $@
+
+# The routed block's port slacks and the one-instance top, one mode and
+# corner a session
+$(VIEWS_CHECK)/flat_%.tsv: $(VIEWS)/layout.done scripts/views_check_flat.tcl \
+                           $$(VIEWS_CHECK)/block_$$(views_mode).sdc $$(VIEWS)/libs_$$(views_corner).txt
+	@mkdir -p $(@D)
+	@ZVT_ODB=$(VIEWS_DB) ZVT_SPEF=$(VIEWS)/zvt_$(views_corner).spef ZVT_SDC=$(VIEWS_CHECK)/block_$(views_mode).sdc \
+	ZVT_LIBS="$$(cat $(VIEWS)/libs_$(views_corner).txt)" \
+	ZVT_FLAT=$@.tmp ZVT_TOP_V=$(VIEWS_CHECK)/top_$*.v ZVT_TOP_SDC=$(VIEWS_CHECK)/top_$*.sdc \
+	ZVT_TOP_NOMINAL_SDC=$(VIEWS_CHECK)/top_nominal_$*.sdc \
+	  $(VIEWS_TCL) scripts/views_check_flat.tcl > $(VIEWS_CHECK)/flat_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_CHECK)/flat_$*.log; echo "views-check: flat timing $* failed"; exit 1; }
+	@mv $@.tmp $@
+
+# $(1) mode, $(2) corner, $(3) model, $(4) folder of the results. The top is
+# timed in one session without derates and in one with them.
+views_top   = ZVT_LIBS="$$(cat $(VIEWS)/libs_$(2).txt)" ZVT_MODEL=$(3) ZVT_TOP_V=$(VIEWS_CHECK)/top_$(1)_$(2).v \
+  ZVT_TOP_SDC=$(VIEWS_CHECK)/top_$(5)$(1)_$(2).sdc ZVT_SLACKS=$(4)/model_$(5)$(1)_$(2).tsv \
+  sta -no_splash -threads 1 -exit scripts/views_check_top.tcl
+views_check = $(call views_top,$(1),$(2),$(3),$(4),nominal_) && $(call views_top,$(1),$(2),$(3),$(4),) && \
+  ZVT_BOUND_PS=$(VIEWS_BOUND_PS) ZVT_OUTPUT_HOLD_BOUND_PS=$(VIEWS_OUTPUT_HOLD_BOUND_PS) \
+  tclsh scripts/views_check.tcl $(1) $(2) $(VIEWS_CHECK)/flat_$(1)_$(2).tsv $(4)/model_nominal_$(1)_$(2).tsv \
+    $(4)/model_$(1)_$(2).tsv $(4)/ports_$(1)_$(2).tsv
+
+views-check: views
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(foreach check,$(VIEWS_CHECKS),$(VIEWS_CHECK)/flat_$(check).tsv)
+	@failed=0; \
+	for check in $(VIEWS_CHECKS); do \
+	  mode=$${check%_*}; corner=$${check#*_}; log=$(VIEWS_CHECK)/check_$$check.log; \
+	  ( $(call views_check,$${mode},$${corner},$(VIEWS)/zvt_$$check.lib,$(VIEWS_CHECK)) ) > $$log 2>&1 \
+	    || failed=1; \
+	  grep -E '^(PASS|FAIL) +views_check|^views_check|^  ' $$log || { echo "views-check: $$check gave no verdict, see $$log"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The view check must fail on two faulty func models: one at SS written with
+# the ports' driving cells left in its constraints, one at FF written with the
+# SS corner loaded too. The pin order check must fail on a table with two
+# north pins swapped.
+VIEWS_FAULT := $(VIEWS)/fault
+
+# $(1) corner, $(2) what the model was written with
+define views_fault
+	@if ( $(call views_check,func,$(1),$(VIEWS_FAULT)/zvt_func_$(1).lib,$(VIEWS_FAULT)) ) \
+	     > $(VIEWS_FAULT)/check_$(1).log 2>&1; then \
+	  echo "views-check-fault: the check passed a model written with $(2)"; exit 1; \
+	fi
+	@grep -E '^FAIL +views_check' $(VIEWS_FAULT)/check_$(1).log \
+	  || { echo "views-check-fault: no verdict, see $(VIEWS_FAULT)/check_$(1).log"; exit 1; }
+endef
+
+views-check-fault: views
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_CHECK)/flat_func_SS.tsv $(VIEWS_CHECK)/flat_func_FF.tsv
+	@mkdir -p $(VIEWS_FAULT)
+	@awk '!/^set_load /' constraints/zvt_func.sdc > $(VIEWS_FAULT)/model_func.sdc
+	@ZVT_ODB=$(VIEWS_DB) ZVT_SPEF=$(VIEWS)/zvt_SS.spef ZVT_SDC=$(VIEWS_FAULT)/model_func.sdc \
+	ZVT_MODE=func ZVT_CORNER=SS ZVT_LIBS="$$(cat $(VIEWS)/libs_SS.txt)" ZVT_MODEL=$(VIEWS_FAULT)/zvt_func_SS.lib \
+	  $(VIEWS_TCL) scripts/views_model.tcl > $(VIEWS_FAULT)/model_SS.log 2>&1 & \
+	slow=$$!; \
+	ZVT_ODB=$(VIEWS_DB) ZVT_SPEF=$(VIEWS)/zvt_FF.spef ZVT_SDC=$(VIEWS)/model_func.sdc \
+	ZVT_MODE=func ZVT_CORNER=FF ZVT_LIBS="$$(cat $(VIEWS)/libs_FF.txt)" ZVT_SLOW_LIBS="$$(cat $(VIEWS)/libs_SS.txt)" \
+	ZVT_MODEL=$(VIEWS_FAULT)/zvt_func_FF.lib \
+	  $(VIEWS_TCL) tests/faults/views_two_corners.tcl > $(VIEWS_FAULT)/model_FF.log 2>&1 & \
+	fast=$$!; \
+	failed=0; \
+	wait $$slow || failed=1; \
+	wait $$fast || failed=1; \
+	[ $$failed -eq 0 ] || { tail -n 5 $(VIEWS_FAULT)/model_*.log; echo "views-check-fault: a faulty model was not written"; exit 1; }
+	$(call views_fault,SS,driving cells)
+	$(call views_fault,FF,two corners loaded)
+	@ZVT_ODB=$(VIEWS_DB) ZVT_PINS=$(VIEWS_FAULT)/zvt_pins.tsv $(VIEWS_TCL) tests/faults/views_swapped_pins.tcl \
+	  > $(VIEWS_FAULT)/pins.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_FAULT)/pins.log; echo "views-check-fault: the swapped pin table was not written"; exit 1; }
+	@if ( $(call views_pins,$(VIEWS_FAULT)/zvt_pins.tsv) ) > $(VIEWS_FAULT)/pins_check.log 2>&1; then \
+	  echo "views-check-fault: the pin order check passed two swapped pins"; exit 1; \
+	fi
+	@grep -E '^views: the routed pins differ' $(VIEWS_FAULT)/pins_check.log \
+	  || { echo "views-check-fault: no pin order verdict, see $(VIEWS_FAULT)/pins_check.log"; exit 1; }

@@ -269,3 +269,95 @@ In functional mode the top holds ``scan_en``, ``test_mode`` and ``scan_in`` at
 0. They must not change while the block runs functionally, because all three
 are timed as constants in the block's ``func`` constraints. They are changed only by the test controller of the chip, with the
 block in shift or capture.
+
+10 Hand-off views
+=================
+
+10.1 Views
+----------
+
+``make views`` builds the hand-off views from the final database into
+``build/views``, and ``make views-update`` copies those that are kept with the
+sources into ``views/``. The views are listed in the following table.
+
+=============== ============================================== ===============
+View            Files                                          In ``views/``
+=============== ============================================== ===============
+Layout          ``zvt.gds``                                    no
+Abstract        ``zvt.lef``                                    yes
+Timing models   ``zvt_MODE_CORNER.lib``, ``func`` and          yes
+                ``shift`` at SS, TT and FF
+Netlist         ``zvt.v``, and ``zvt_pg.v`` with supply pins   no
+Parasitics      ``zvt_SS.spef``, ``zvt_TT.spef``,              no
+                ``zvt_FF.spef``
+Constraints     ``zvt_func.sdc``, ``zvt_shift.sdc``            no
+Pin table       ``zvt_pins.tsv``                               yes
+=============== ============================================== ===============
+
+The GDS holds the SRAMs as empty cells. The abstract is 210.276 × 133.110 um,
+with the signal pins on M5 at the north and south edges and ``VDD`` and
+``VSS`` on the M9 straps. Each layer that the block uses is obstructed from
+x = 2.16 to 208.116 um over the whole height, so the two 2.16 um margins at
+the west and east edges are left open. The kit has one set of extraction
+rules, so the three SPEF files are equal. The constraints are the block's own
+mode files. ``make views`` fails when the routed pins differ from
+``views/zvt_pins.tsv``.
+
+10.2 Timing models
+------------------
+
+Each model is written by OpenROAD's ``write_timing_model`` in a session of
+its own with one corner loaded, because with two corners loaded the FF model
+took the SS clock-to-output delays (382 ps in place of 230 ps on
+``dec_data[3]``). The constraints are the mode's, less the driving cells and
+loads of the ports, which the tool would build into every arc (31 ps and up
+to 48 ps at SS). In shift mode, ``scan_en`` is held at 1 on the scan flops
+only, because OpenSTA passes no clock edge through a clock gate whose SE is
+held at 1. The registers behind the clock gates are then timed, as sign-off
+times them.
+
+The top must allow for the following limits of the models:
+
+* The models carry no derates. The top's 5% derates on the model's cell
+  delays cover the clock-to-output arcs, but the setup and hold values of the
+  inputs lack the derates on the block's own clock tree and input paths.
+* Each output has one clock-to-output arc, the late one, which the top also
+  reads for hold.
+* Arcs through the SRAMs rest on the typical-only fakeram views, and are
+  estimates.
+* In ``func``, ``rst_n`` and ``ring_rst_n`` are bounded by a maximum delay to
+  the first stage of their synchronizers, which a model can't carry. The top
+  bounds them itself.
+
+10.3 View check
+---------------
+
+``make views-check`` times the block through each SS and FF model as the only
+instance of a top, under the block's port constraints, and compares the setup
+and hold slack of each port with the nominal slack of the routed block. It
+fails when a port differs by more than 10 ps, or by more than 20 ps for hold at
+an output. The largest differences on the final database of run T13 are given
+in the following table, in ps, with the port that gives each. A positive
+figure is slack that the model overstates. The last two columns compare the
+slack that the top reads with 5% derates on the model's cell delays with the
+block's signed-off slack.
+
+====== ====== ==================== ===================== ==================== ==================== =======
+Mode   Corner Setup, nominal       Hold, nominal         Setup, derated       Hold, derated        Verdict
+====== ====== ==================== ===================== ==================== ==================== =======
+func   SS     +8.3 (``ring_out``)  +16.8 (``dec_data``)  +30.8 (``seg_ready``) +31.1 (``seg_ready``) PASS
+func   FF     +3.7 (``ring_en``)   +11.3 (``seg_data``)  +21.9 (``seg_ready``) +14.0 (``seg_ready``) PASS
+shift  SS     +8.3 (``ring_out``)  +24.5 (``scan_out``)  +42.4 (``ring_rst_n``) +31.1 (``seg_ready``) FAIL
+shift  FF     +3.7 (``ring_en``)   +14.6 (``scan_out``)  +27.9 (``ring_rst_n``) +14.5 (``scan_out``) PASS
+====== ====== ==================== ===================== ==================== ==================== =======
+
+The check fails in shift mode at SS, where the model overstates hold at
+``scan_out[1]`` and ``scan_out[2]`` by 24.5 and 23.9 ps. The model has one
+clock-to-output arc, the late one, and the top reads it for hold too, so the
+error grows with the length of the output path. The miss is listed as open.
+A top that times the block through its models must therefore keep about
+45 ps at SS and 28 ps at FF in hand on the paths into the block's inputs, and
+about 25 ps at SS and 15 ps at FF on hold at its outputs, or time them flat.
+``make views-check-fault`` shows the check failing on a model
+written with the ports' driving cells, on an FF model written with the SS
+corner loaded too, and on a pin table with two pins swapped.

@@ -72,6 +72,19 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after placement"
 
+# Hand-off views, committed from make views
+[[rebuilt]]
+committed = "views/zvt.lef"
+built     = "build/views/zvt.lef"
+
+[[rebuilt]]
+committed = "views/zvt_*.lib"
+built     = "build/views/zvt_*.lib"
+
+[[rebuilt]]
+committed = "views/zvt_pins.tsv"
+built     = "build/views/zvt_pins.tsv"
+
 # Own checks
 [[fault]]
 name   = "mirrored_sram"
