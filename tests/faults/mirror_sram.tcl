@@ -5,7 +5,7 @@
 # Turns u_link0 between MY and R0 in place, on its own footprint, so that its
 # pins face away from the follower. The floorplan check must fail on it.
 # The path is relative, so that a copy of the project damages its own build.
-set database build/flow/results/asap7/zvt/base/3_place.odb
+set database build/flow/results/asap7/zvt/base/3_3_place_gp.odb
 if {[info exists ::env(ZVT_ODB)] && $::env(ZVT_ODB) ne ""} {
   set database $::env(ZVT_ODB)
 }
