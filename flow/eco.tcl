@@ -37,8 +37,6 @@ if {!$::env(ZVT_ECO)} {
 
 set zvt_flow [file dirname [info script]]
 set ::clock_tree_built 1
-uplevel #0 [list read_sdc $::env(ZVT_SDC)]
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -75,6 +73,16 @@ proc ::zvt::eco::extract {database name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+
+# The port budgets count from the register at the mean clock arrival, which
+# the SDC picks when it is read. Read before the parasitics, it picked another
+# register, and T13's round read hold on rst_n as +9.84 ps where sign-off
+# read +2.94 ps before the round and +1.8 ps after it. The SDC is therefore
+# read after each extraction and after the round's clock delays.
+proc ::zvt::eco::constrain {} {
+  uplevel #0 [list read_sdc $::env(ZVT_SDC)]
+  set_propagated_clock [all_clocks]
 }
 
 proc ::zvt::eco::worst_slacks {} {
@@ -345,6 +353,7 @@ proc ::zvt::eco::route {} {
 # ------------------------------------------------------------------------------
 
 ::zvt::eco::extract [file join $::env(RESULTS_DIR) 5_route_preeco.odb] 5_eco_before
+::zvt::eco::constrain
 set worst [::zvt::eco::report before]
 
 if {![::zvt::eco::short $worst]} {
@@ -367,6 +376,7 @@ foreach {layer adjust} $::env(ZVT_GRT_ADJUST) {
 global_route -start_incremental
 
 ::zvt::eco::skew
+::zvt::eco::constrain
 repair_timing -setup -setup_margin $::zvt::eco::setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::zvt::eco::hold_margin -verbose
 
@@ -396,4 +406,5 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 ::zvt::eco::extract [file join $::env(RESULTS_DIR) 5_route.odb] 5_eco_after
+::zvt::eco::constrain
 ::zvt::eco::report after
