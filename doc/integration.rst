@@ -101,9 +101,10 @@ The block has its own clock tree from the ``clk`` pin. Because the port budgets
 count from the mean arrival of that tree at the registers, the top balances the
 clock of the port registers of the merger and of the combiner against that
 arrival. On the routed block at SS, the mean clock arrival that the port
-budgets count from is 0.327 ns (sign-off of run T12). Over all registers of
-``clk`` the arrival runs from 0.324 to 0.409 ns with a mean of 0.350 ns, with
-the flow's extracted parasitics (``make clock-final`` on T12).
+budgets count from is 0.340 ns (0.255 ns at TT, 0.206 ns at FF; sign-off of
+run T13), and 0.226 ns for ``ring_clk``. Over all registers of ``clk`` the
+arrival runs from 0.328 to 0.396 ns with a mean of 0.364 ns, with the flow's
+extracted parasitics (``make clock-final`` on T13).
 
 Both clocks must run while their resets are asserted (section 5).
 

@@ -38,6 +38,9 @@ T11   8         sign-off     -6.9     -7        -52.0        0          304   13
                 (whole run)                     (``shift``)
 T12   8         sign-off     +0.3     0         -17.6        0          0     13,899     51,228
                 (whole run)                     (``shift``)
+T13   8         sign-off     +10.2    0         +1.8         0          0     13,899     51,228
+                (whole run,                     (``shift``)
+                PASS)
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
 Area is the synthesized cell area and cells the synthesized cells that were
@@ -50,7 +53,10 @@ longer converged) and runs/cts.rst (T5 to T8: the SRAM clocks hung on the
 register tree, the HB delay cells for hold, free rows in the window columns,
 and the buffer tree of ``scan_en``) and runs/route.rst (T9, global and detailed
 routing; T10, window columns spread, not kept; T11 and T12, complete routes)
-and runs/signoff.rst (the whole sign-off runs of T11 and T12). T9's slack is the repair's own
+and runs/signoff.rst (the whole sign-off runs of T11 and T12) and
+runs/closure.rst (the flow's timing against sign-off's, the flow SDC for
+both modes, the ECO stage, CI at global placement, and T13, the first build
+to pass sign-off). T9's slack is the repair's own
 figure on global-route parasitics, and its DRC count is the detailed router's
 after its third iteration. From T11 on, slack, hold and DRC are sign-off's
 own figures from a whole ``signoff run`` (runs/signoff.rst): the worst of
