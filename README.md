@@ -14,10 +14,13 @@ tag. It holds eight SRAM macros and about 51,000 placed cells.
 
 The targets of the specification are compared with the measured results in
 the following table. Every figure names the run that gave it (runs/index.rst).
-The layout figures come from run T13, built by `make signoff` from an empty
-build folder in a clean clone of the repository and judged by a whole
+The layout figures come from run T13, built by `make signoff` in a clean
+clone of the repository from an empty build folder, and judged by a whole
 `signoff run` in both modes at SS, TT and FF at commit 4ad5385 (RTL of commit
-5304b77), with the result `SIGNOFF PASS` (runs/closure.rst). Figures that
+5304b77), with the result `SIGNOFF PASS` (runs/closure.rst). The build began
+at commit 0297264, and the clone was moved to later commits that changed
+only the ECO stage, records or the sign-off fault; synthesis to routing ran
+once, on inputs equal at every one of them. Figures that
 rest on the abstract fakeram views of the SRAMs are estimates.
 
 | Target | Specification | Result | Run |
