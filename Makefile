@@ -431,20 +431,19 @@ VIEWS_KIT_FF   := BC
 # One thread a session, four sessions at a time
 VIEWS_JOBS     := 4
 VIEWS_TCL       = openroad -no_splash -threads 1 -exit
-VIEWS_MODELS    = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/zvt_$(mode)_$(corner).lib))
+# Each mode and corner has a late model (setup) and an early one (hold)
+VIEWS_MODELS    = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                    $(VIEWS)/zvt_$(mode)_$(corner).lib $(VIEWS)/zvt_$(mode)_$(corner)_early.lib))
 VIEWS_FILES     = $(VIEWS)/layout.done $(VIEWS)/zvt.gds $(VIEWS_MODELS) \
                   $(foreach mode,$(VIEWS_MODES),$(VIEWS)/zvt_$(mode).sdc)
 # Committed views, renewed by views-update
 VIEWS_KEPT      = zvt.lef zvt_pins.tsv $(notdir $(VIEWS_MODELS))
 
 # The view check: modes and corners timed, and the largest difference allowed
-# between a port's slack through the model and the block's nominal slack.
-# Output hold has its own bound, because the model's single clock-to-output
-# arc is the late one.
-VIEWS_CHECKED              := SS FF
-VIEWS_BOUND_PS             := 10
-VIEWS_OUTPUT_HOLD_BOUND_PS := 20
-VIEWS_CHECKS                = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECKED),$(mode)_$(corner)))
+# between a port's slack through the models and the block's nominal slack.
+VIEWS_CHECKED  := SS FF
+VIEWS_BOUND_PS := 10
+VIEWS_CHECKS   = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECKED),$(mode)_$(corner)))
 
 .PHONY: views views-files views-update views-check views-check-fault
 
@@ -512,8 +511,12 @@ $(VIEWS)/zvt_%.lib: $(VIEWS)/layout.done scripts/views_model.tcl \
 	@ZVT_ODB=$(VIEWS_DB) ZVT_SPEF=$(VIEWS)/zvt_$(views_corner).spef ZVT_SDC=$(VIEWS)/model_$(views_mode).sdc \
 	ZVT_MODE=$(views_mode) ZVT_CORNER=$(views_corner) ZVT_LIBS="$$(cat $(VIEWS)/libs_$(views_corner).txt)" \
 	ZVT_MODEL=$@ $(VIEWS_TCL) scripts/views_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(VIEWS)/model_$*.log; echo "views: model $* failed"; exit 1; }
+	  || { rm -f $@ $(@:.lib=_early.lib); tail -n 20 $(VIEWS)/model_$*.log; echo "views: model $* failed"; exit 1; }
 	@echo "views: $@"
+
+# The early model is written in the late model's session
+$(VIEWS)/zvt_%_early.lib: $(VIEWS)/zvt_%.lib
+	@test -f $@ || { rm -f $<; echo "views: $< was written without $@, run make views again"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # View check
@@ -545,7 +548,7 @@ views_top   = ZVT_LIBS="$$(cat $(VIEWS)/libs_$(2).txt)" ZVT_MODEL=$(3) ZVT_TOP_V
   ZVT_TOP_SDC=$(VIEWS_CHECK)/top_$(5)$(1)_$(2).sdc ZVT_SLACKS=$(4)/model_$(5)$(1)_$(2).tsv \
   sta -no_splash -threads 1 -exit scripts/views_check_top.tcl
 views_check = $(call views_top,$(1),$(2),$(3),$(4),nominal_) && $(call views_top,$(1),$(2),$(3),$(4),) && \
-  ZVT_BOUND_PS=$(VIEWS_BOUND_PS) ZVT_OUTPUT_HOLD_BOUND_PS=$(VIEWS_OUTPUT_HOLD_BOUND_PS) \
+  ZVT_BOUND_PS=$(VIEWS_BOUND_PS) \
   tclsh scripts/views_check.tcl $(1) $(2) $(VIEWS_CHECK)/flat_$(1)_$(2).tsv $(4)/model_nominal_$(1)_$(2).tsv \
     $(4)/model_$(1)_$(2).tsv $(4)/ports_$(1)_$(2).tsv
 
@@ -560,24 +563,27 @@ views-check: views
 	done; \
 	exit $$failed
 
-# The view check must fail on two faulty func models: one at SS written with
-# the ports' driving cells left in its constraints, one at FF written with the
-# SS corner loaded too. The pin order check must fail on a table with two
-# north pins swapped.
+# The view check must fail on three faulty models: a func model at SS written
+# with the ports' driving cells left in its constraints, a func model at FF
+# written with the SS corner loaded too, and the shift models at SS with the
+# late model in place of the early one, so that the top reads the late
+# clock-to-output arcs for hold. The pin order check must fail on a table with
+# two north pins swapped.
 VIEWS_FAULT := $(VIEWS)/fault
 
-# $(1) corner, $(2) what the model was written with
+# $(1) mode, $(2) corner, $(3) what is wrong with the model
 define views_fault
-	@if ( $(call views_check,func,$(1),$(VIEWS_FAULT)/zvt_func_$(1).lib,$(VIEWS_FAULT)) ) \
-	     > $(VIEWS_FAULT)/check_$(1).log 2>&1; then \
-	  echo "views-check-fault: the check passed a model written with $(2)"; exit 1; \
+	@if ( $(call views_check,$(1),$(2),$(VIEWS_FAULT)/zvt_$(1)_$(2).lib,$(VIEWS_FAULT)) ) \
+	     > $(VIEWS_FAULT)/check_$(1)_$(2).log 2>&1; then \
+	  echo "views-check-fault: the check passed the faulty $(1) $(2) model ($(3))"; exit 1; \
 	fi
-	@grep -E '^FAIL +views_check' $(VIEWS_FAULT)/check_$(1).log \
-	  || { echo "views-check-fault: no verdict, see $(VIEWS_FAULT)/check_$(1).log"; exit 1; }
+	@grep -E '^FAIL +views_check' $(VIEWS_FAULT)/check_$(1)_$(2).log \
+	  || { echo "views-check-fault: no verdict, see $(VIEWS_FAULT)/check_$(1)_$(2).log"; exit 1; }
 endef
 
 views-check-fault: views
-	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_CHECK)/flat_func_SS.tsv $(VIEWS_CHECK)/flat_func_FF.tsv
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_CHECK)/flat_func_SS.tsv $(VIEWS_CHECK)/flat_func_FF.tsv \
+	  $(VIEWS_CHECK)/flat_shift_SS.tsv
 	@mkdir -p $(VIEWS_FAULT)
 	@awk '!/^set_load /' constraints/zvt_func.sdc > $(VIEWS_FAULT)/model_func.sdc
 	@ZVT_ODB=$(VIEWS_DB) ZVT_SPEF=$(VIEWS)/zvt_SS.spef ZVT_SDC=$(VIEWS_FAULT)/model_func.sdc \
@@ -593,8 +599,11 @@ views-check-fault: views
 	wait $$slow || failed=1; \
 	wait $$fast || failed=1; \
 	[ $$failed -eq 0 ] || { tail -n 5 $(VIEWS_FAULT)/model_*.log; echo "views-check-fault: a faulty model was not written"; exit 1; }
-	$(call views_fault,SS,driving cells)
-	$(call views_fault,FF,two corners loaded)
+	$(call views_fault,func,SS,written with driving cells)
+	$(call views_fault,func,FF,written with two corners loaded)
+	@cp $(VIEWS)/zvt_shift_SS.lib $(VIEWS_FAULT)/zvt_shift_SS.lib
+	@cp $(VIEWS)/zvt_shift_SS.lib $(VIEWS_FAULT)/zvt_shift_SS_early.lib
+	$(call views_fault,shift,SS,late arcs read for hold)
 	@ZVT_ODB=$(VIEWS_DB) ZVT_PINS=$(VIEWS_FAULT)/zvt_pins.tsv $(VIEWS_TCL) tests/faults/views_swapped_pins.tcl \
 	  > $(VIEWS_FAULT)/pins.log 2>&1 \
 	  || { tail -n 5 $(VIEWS_FAULT)/pins.log; echo "views-check-fault: the swapped pin table was not written"; exit 1; }

@@ -286,8 +286,9 @@ View            Files                                          In ``views/``
 =============== ============================================== ===============
 Layout          ``zvt.gds``                                    no
 Abstract        ``zvt.lef``                                    yes
-Timing models   ``zvt_MODE_CORNER.lib``, ``func`` and          yes
-                ``shift`` at SS, TT and FF
+Timing models   ``zvt_MODE_CORNER.lib`` (late) and             yes
+                ``zvt_MODE_CORNER_early.lib`` (early),
+                ``func`` and ``shift`` at SS, TT and FF
 Netlist         ``zvt.v``, and ``zvt_pg.v`` with supply pins   no
 Parasitics      ``zvt_SS.spef``, ``zvt_TT.spef``,              no
                 ``zvt_FF.spef``
@@ -317,13 +318,31 @@ only, because OpenSTA passes no clock edge through a clock gate whose SE is
 held at 1. The registers behind the clock gates are then timed, as sign-off
 times them.
 
+Each mode and corner has two models of the same cell ``zvt``. The late model
+is the tool's. The tool builds each output's clock-to-output arc from the late
+arrival at the port, and a top that read it for hold too would overstate hold
+at the outputs: with one corner loaded the early arrival is still shorter,
+because the cells' pin capacitances and slews differ between early and late
+(by up to 27.3 ps at SS and 13.5 ps at FF, on ``scan_out[1]``, on the final
+database of run T13). OpenSTA takes only the first of two parallel arcs of one
+kind, so the early arrivals can't stand beside the late ones in one file. The
+early model is therefore the late one with each clock-to-output delay table
+moved down by the difference between the late and the early arrival at the
+port, for rise and fall; its transition tables and every other arc are the
+late model's. A top reads both, the late one for setup and the early one for
+hold::
+
+   read_liberty -max views/zvt_func_SS.lib
+   read_liberty -min views/zvt_func_SS_early.lib
+
 The top must allow for the following limits of the models:
 
 * The models carry no derates. The top's 5% derates on the model's cell
   delays cover the clock-to-output arcs, but the setup and hold values of the
   inputs lack the derates on the block's own clock tree and input paths.
-* Each output has one clock-to-output arc, the late one, which the top also
-  reads for hold.
+* The early model moves each clock-to-output table by one offset, taken at
+  the block's own load on the port; at other loads the early delay is
+  estimated.
 * Arcs through the SRAMs rest on the typical-only fakeram views, and are
   estimates.
 * In ``func``, ``rst_n`` and ``ring_rst_n`` are bounded by a maximum delay to
@@ -333,32 +352,33 @@ The top must allow for the following limits of the models:
 10.3 View check
 ---------------
 
-``make views-check`` times the block through each SS and FF model as the only
-instance of a top, under the block's port constraints, and compares the setup
-and hold slack of each port with the nominal slack of the routed block. It
-fails when a port differs by more than 10 ps, or by more than 20 ps for hold at
-an output. The largest differences on the final database of run T13 are given
-in the following table, in ps, with the port that gives each. A positive
-figure is slack that the model overstates. The last two columns compare the
-slack that the top reads with 5% derates on the model's cell delays with the
-block's signed-off slack.
+``make views-check`` times the block through each SS and FF pair of models
+as the only instance of a top, under the block's port constraints, and
+compares the setup and hold slack of each port with the nominal slack of the
+routed block. It fails when a port differs by more than 10 ps. The largest
+differences on the final database of run T13, with the models written by the
+scripts of this release, are given in the following table, in ps, with the
+port that gives each. A positive figure is slack that the models overstate.
+The last two columns compare the slack that the top reads with 5% derates on
+the models' cell delays with the block's signed-off slack.
 
-====== ====== ==================== ===================== ==================== ==================== =======
-Mode   Corner Setup, nominal       Hold, nominal         Setup, derated       Hold, derated        Verdict
-====== ====== ==================== ===================== ==================== ==================== =======
-func   SS     +8.3 (``ring_out``)  +16.8 (``dec_data``)  +30.8 (``seg_ready``) +31.1 (``seg_ready``) PASS
-func   FF     +3.7 (``ring_en``)   +11.3 (``seg_data``)  +21.9 (``seg_ready``) +14.0 (``seg_ready``) PASS
-shift  SS     +8.3 (``ring_out``)  +24.5 (``scan_out``)  +42.4 (``ring_rst_n``) +31.1 (``seg_ready``) FAIL
-shift  FF     +3.7 (``ring_en``)   +14.6 (``scan_out``)  +27.9 (``ring_rst_n``) +14.5 (``scan_out``) PASS
-====== ====== ==================== ===================== ==================== ==================== =======
+====== ====== ==================== ===================== ====================== ===================== =======
+Mode   Corner Setup, nominal       Hold, nominal         Setup, derated         Hold, derated         Verdict
+====== ====== ==================== ===================== ====================== ===================== =======
+func   SS     +8.3 (``ring_out``)  -7.2 (``ring_out``)   +30.8 (``seg_ready``)  +31.1 (``seg_ready``) PASS
+func   FF     +3.7 (``ring_en``)   -3.0 (``ring_in``)    +21.9 (``seg_ready``)  +14.0 (``seg_ready``) PASS
+shift  SS     +8.3 (``ring_out``)  -7.2 (``ring_out``)   +42.4 (``ring_rst_n``) +31.1 (``seg_ready``) PASS
+shift  FF     +3.7 (``ring_en``)   -3.0 (``scan_in``)    +27.9 (``ring_rst_n``) +14.0 (``seg_ready``) PASS
+====== ====== ==================== ===================== ====================== ===================== =======
 
-The check fails in shift mode at SS, where the model overstates hold at
-``scan_out[1]`` and ``scan_out[2]`` by 24.5 and 23.9 ps. The model has one
-clock-to-output arc, the late one, and the top reads it for hold too, so the
-error grows with the length of the output path. The miss is listed as open.
-A top that times the block through its models must therefore keep about
-45 ps at SS and 28 ps at FF in hand on the paths into the block's inputs, and
-about 25 ps at SS and 15 ps at FF on hold at its outputs, or time them flat.
+With the late model alone, as before the early model was added, the check
+failed in shift mode at SS: the top read the late clock-to-output arcs for
+hold and overstated hold at ``scan_out[1]`` by 24.5 ps. A top that times the
+block through its models with derates must keep about 45 ps at SS and 28 ps at
+FF in hand on setup, and about 31 ps at SS and 14 ps at FF on hold, at the
+block's inputs, whose setup and hold values lack the derates on the block's
+own paths, or time them flat.
 ``make views-check-fault`` shows the check failing on a model
 written with the ports' driving cells, on an FF model written with the SS
-corner loaded too, and on a pin table with two pins swapped.
+corner loaded too, on the shift models at SS with the late model read for
+hold, and on a pin table with two pins swapped.

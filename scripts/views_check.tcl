@@ -6,14 +6,12 @@
 #
 # FLAT holds the routed block's port slacks, signed off and nominal; NOMINAL
 # and DERATED the slacks through the model without and with derates on its
-# cell delays. Each port's nominal slack through the model must equal the
-# block's within ZVT_BOUND_PS, and an output's hold slack within
-# ZVT_OUTPUT_HOLD_BOUND_PS: the model has one arc for each output, the late
-# one, which the top reads for hold too. The derated slacks are compared with
-# the signed-off ones and reported.
+# cell delays, the late model read for setup and the early one for hold. Each
+# port's nominal setup and hold slack through the models must equal the
+# block's within ZVT_BOUND_PS. The derated slacks are compared with the
+# signed-off ones and reported.
 lassign $argv mode corner flat_path nominal_path derated_path report_path
-set bound             $::env(ZVT_BOUND_PS)
-set output_hold_bound $::env(ZVT_OUTPUT_HOLD_BOUND_PS)
+set bound $::env(ZVT_BOUND_PS)
 
 # Rows of a table by their first field, after its header
 proc read_table {path header} {
@@ -82,8 +80,7 @@ dict for {name slacks} $flat {
     if {![dict exists $worst $check] || abs($offset) > abs([lindex [dict get $worst $check] 0])} {
       dict set worst $check [list $offset $name]
     }
-    set limit [expr {$check eq "hold" && $direction eq "output" ? $output_hold_bound : $bound}]
-    if {$check in {setup hold} && abs($offset) > $limit} {
+    if {$check in {setup hold} && abs($offset) > $bound} {
       lappend failures [format "%s: nominal %s slack %.2f ps flat, %.2f ps through the model" \
                           $name $check $reference $model]
       lappend note [format "%s off by %.2f ps" $check $offset]
@@ -110,9 +107,9 @@ foreach check {setup hold derated_setup derated_hold} {
 }
 puts [format "views_check  %s %s: with derates, the model reads setup %+.2f ps (%s) and hold %+.2f ps (%s) from the signed-off slack" \
         $mode $corner $largest(derated_setup) $where(derated_setup) $largest(derated_hold) $where(derated_hold)]
-set summary [format "%s %s: %d ports, nominal setup %+.2f ps (%s), hold %+.2f ps (%s), bounds %s ps and %s ps for output hold, %d left out" \
+set summary [format "%s %s: %d ports, nominal setup %+.2f ps (%s), hold %+.2f ps (%s), bound %s ps, %d left out" \
                $mode $corner $compared $largest(setup) $where(setup) $largest(hold) $where(hold) \
-               $bound $output_hold_bound $skipped]
+               $bound $skipped]
 if {[llength $failures]} {
   puts "FAIL  views_check  $summary"
   exit 1

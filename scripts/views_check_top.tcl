@@ -2,13 +2,20 @@
 # views_check_top.tcl  Port slacks of a top that holds the timing model
 # ==============================================================================
 
-# Times the one-instance top (ZVT_TOP_V) through the model (ZVT_MODEL) under
-# ZVT_TOP_SDC, and writes each port's slacks to ZVT_SLACKS, with the reason
-# where the port is left out of the comparison.
+# Times the one-instance top (ZVT_TOP_V) through the model (ZVT_MODEL, with its
+# early model beside it) under ZVT_TOP_SDC, and writes each port's slacks to
+# ZVT_SLACKS, with the reason where the port is left out of the comparison.
 foreach lib $::env(ZVT_LIBS) {
   read_liberty $lib
 }
-read_liberty $::env(ZVT_MODEL)
+# The late model for setup, the early one beside it for hold
+set early_model [file rootname $::env(ZVT_MODEL)]_early.lib
+if {![file exists $early_model]} {
+  puts "views_check_top: no early model $early_model"
+  exit 1
+}
+read_liberty -max $::env(ZVT_MODEL)
+read_liberty -min $early_model
 read_verilog $::env(ZVT_TOP_V)
 link_design zvt_views_top
 read_sdc $::env(ZVT_TOP_SDC)
