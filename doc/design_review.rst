@@ -74,19 +74,19 @@ R9      An empty frame, or one without a walk of     high     An end-of-frame to
                                                               (section 9).
 R10     The hop loop has 941 − 240 − 55 − 28 = 618   high     Claim blocks are prefetched at the block       runs/trial.rst (placed, -101 ps in
         ps, or 589 ps of library delay under the 5%           fields of the link record, so each lookup is   LVT, +7 ps with SLVT);
-        derate. With 512:1 claim lookups it takes             64:1 plus 2:1. The loop may use SLVT, hold     runs/closure.rst (T13, routed):
+        derate. With 512:1 claim lookups it takes             64:1 plus 2:1. The loop may use SLVT, hold     runs/release.rst (T14, routed):
         about 645 ps in LVT, and hold buffers on its          delay goes ahead of the address mux, and the   the loop from ``u_link0`` into the
         address net would add 50 to 80 ps.                    link SRAM clocks are balanced (block           claim registers missed by 8.7 ps
                                                               specification, sections 5.1 and 5.2).          after routing; the ECO round's
                                                                                                              delay on their clock gate gave
                                                                                                              +10.2 ps at SS in sign-off
-R11     Fed at its own M9 pins, the block sees only  medium   The block is designed for at most 1.5% of its  runs/closure.rst (T13): own drop
+R11     Fed at its own M9 pins, the block sees only  medium   The block is designed for at most 1.5% of its  runs/release.rst (T14): own drop
         its own drop, while the chip grid adds 1.3            own drop, with M8 straps at 10 um or less over 1.06% (7.42 mV) on VDD and 1.10%
         to 2.7% at 3.6 W/mm². Link SRAM current in            the SRAMs. The Yambio-ZVT integration notes,   (7.67 mV) on VSS, within the 1.5%
                                                                                                              share
         M5 between M8 straps at a 20 um pitch drops           section 7, give the chip the rest. The
         9.8 mV.                                               sign-off limit stays 3%.
-R12     Each SRAM clock pin is 25 fF. Hung after     medium   Each SRAM gets its own clock buffer beside its runs/closure.rst (T13, routed):
+R12     Each SRAM clock pin is 25 fF. Hung after     medium   Each SRAM gets its own clock buffer beside its runs/release.rst (T14, routed):
         clock tree synthesis on a BUFx4 leaf already          pin, hung on a branch, and skew is timed again SRAM clock pins 28 to 32 ps of
         driving 20 fF, the leaf slews 92 ps against           afterwards.                                    slew at SS, -3 to +47 ps from
         the 60 ps limit, and its flops see the clock                                                         the registers' mean of 364 ps

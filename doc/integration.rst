@@ -102,9 +102,9 @@ count from the mean arrival of that tree at the registers, the top balances the
 clock of the port registers of the merger and of the combiner against that
 arrival. On the routed block at SS, the mean clock arrival that the port
 budgets count from is 0.340 ns (0.255 ns at TT, 0.206 ns at FF; sign-off of
-run T13), and 0.226 ns for ``ring_clk``. Over all registers of ``clk`` the
+run T14), and 0.226 ns for ``ring_clk``. Over all registers of ``clk`` the
 arrival runs from 0.328 to 0.396 ns with a mean of 0.364 ns, with the flow's
-extracted parasitics (``make clock-final`` on T13).
+extracted parasitics (``make clock-final`` on T14).
 
 Both clocks must run while their resets are asserted (section 5).
 
@@ -221,9 +221,12 @@ from the supply to the block pins.
 
 The current estimate counts 5 mW per 256x64 SRAM and 9 mW per 256x128 SRAM, the
 fixed figures of the limits of the block, and an estimated 40 mW of logic
-(Yambio-ZVT block specification, section 8). The power on the workload and
-the drop within the block are measured by sign-off on the routed design,
-which no run has reached yet.
+(Yambio-ZVT block specification, section 8). Sign-off measured the power on
+the workload at TT as 84.7 mW, 72.0 mW of it in the SRAMs, and the static
+drop within the block, from its M9 pins to its cells, as 1.06% (7.42 mV) on ``VDD`` and
+1.10% (7.67 mV) on ``VSS``, inside the block's 1.5% share (run T14). The power rests
+on the abstract fakeram views of the SRAMs and the limits' fixed SRAM figures,
+and is an estimate.
 
 8 Scan and test
 ===============
@@ -323,8 +326,8 @@ is the tool's. The tool builds each output's clock-to-output arc from the late
 arrival at the port, and a top that read it for hold too would overstate hold
 at the outputs: with one corner loaded the early arrival is still shorter,
 because the cells' pin capacitances and slews differ between early and late
-(by up to 27.3 ps at SS and 13.5 ps at FF, on ``scan_out[1]``, on the final
-database of run T13). OpenSTA takes only the first of two parallel arcs of one
+(by up to 27.3 ps at SS, 18.4 ps at TT and 13.5 ps at FF, on ``scan_out[1]``,
+on the final database of run T14). OpenSTA takes only the first of two parallel arcs of one
 kind, so the early arrivals can't stand beside the late ones in one file. The
 early model is therefore the late one with each clock-to-output delay table
 moved down by the difference between the late and the early arrival at the
@@ -356,25 +359,26 @@ The top must allow for the following limits of the models:
 as the only instance of a top, under the block's port constraints, and
 compares the setup and hold slack of each port with the nominal slack of the
 routed block. It fails when a port differs by more than 10 ps. The largest
-differences on the final database of run T13, with the models written by the
-scripts of this release, are given in the following table, in ps, with the
-port that gives each. A positive figure is slack that the models overstate.
-The last two columns compare the slack that the top reads with 5% derates on
-the models' cell delays with the block's signed-off slack.
+differences on the final database of run T14 are given in the following
+table, in ps, with the port that gives each. A positive figure is slack that
+the models overstate. The last two columns compare the slack that the top
+reads with 5% derates on the models' cell delays with the block's
+signed-off slack.
 
 ====== ====== ==================== ===================== ====================== ===================== =======
 Mode   Corner Setup, nominal       Hold, nominal         Setup, derated         Hold, derated         Verdict
 ====== ====== ==================== ===================== ====================== ===================== =======
 func   SS     +8.3 (``ring_out``)  -7.2 (``ring_out``)   +30.8 (``seg_ready``)  +31.1 (``seg_ready``) PASS
 func   FF     +3.7 (``ring_en``)   -3.0 (``ring_in``)    +21.9 (``seg_ready``)  +14.0 (``seg_ready``) PASS
-shift  SS     +8.3 (``ring_out``)  -7.2 (``ring_out``)   +42.4 (``ring_rst_n``) +31.1 (``seg_ready``) PASS
-shift  FF     +3.7 (``ring_en``)   -3.0 (``scan_in``)    +27.9 (``ring_rst_n``) +14.0 (``seg_ready``) PASS
+shift  SS     +8.3 (``ring_out``)  -7.2 (``ring_out``)   +45.5 (``rst_n``)      +31.1 (``seg_ready``) PASS
+shift  FF     +3.7 (``ring_en``)   -3.0 (``scan_in``)    +31.8 (``rst_n``)      +14.0 (``seg_ready``) PASS
 ====== ====== ==================== ===================== ====================== ===================== =======
 
 With the late model alone, as before the early model was added, the check
-failed in shift mode at SS: the top read the late clock-to-output arcs for
-hold and overstated hold at ``scan_out[1]`` by 24.5 ps. A top that times the
-block through its models with derates must keep about 45 ps at SS and 28 ps at
+failed in shift mode at SS on T13's database: the top read the late
+clock-to-output arcs for hold and overstated hold at ``scan_out[1]`` by
+24.5 ps. ``make views-check-fault`` repeats that case on each build. A top that times the
+block through its models with derates must keep about 46 ps at SS and 32 ps at
 FF in hand on setup, and about 31 ps at SS and 14 ps at FF on hold, at the
 block's inputs, whose setup and hold values lack the derates on the block's
 own paths, or time them flat.
@@ -382,3 +386,21 @@ own paths, or time them flat.
 written with the ports' driving cells, on an FF model written with the SS
 corner loaded too, on the shift models at SS with the late model read for
 hold, and on a pin table with two pins swapped.
+
+11 Open items
+=============
+
+The following items are open at release 1.0 and concern the top:
+
+* The SRAMs are the kit's abstract fakeram views: the GDS holds them as empty
+  cells, their timing exists only at the typical corner and is derated by 10%
+  at SS and FF, and their power is the limits' fixed figure. Every figure that
+  passes through them is an estimate.
+* The timing models carry no derates, and the early models' clock-to-output
+  delays are estimated at loads other than the block's own (section 10.2).
+* The SRAM clock of ``u_clu0a`` arrives 47 ps after the registers' mean,
+  the latest of the eight SRAMs; its paths meet timing.
+* Frames sent back to back are paced by the follower's walk, at 1,300 cycles
+  per 1,000 clusters on the workload, against 1,000 within a frame (Yambio-ZVT
+  block specification, section 5.5).
+

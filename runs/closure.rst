@@ -334,17 +334,22 @@ The bounds were set on T12's views, where the largest output-hold error was
 overstates hold by 24.5 ps, and the check fails. The failure is kept and
 listed (doc/integration.rst, section 10.3).
 
+The check's special bound for output hold was later replaced by an early
+timing model beside each late one, which the top reads for hold; on T14 the
+check passes within 10 ps at every port (runs/release.rst, section 4).
+
 Weaknesses and items not run
 ----------------------------
 
 - Hold margins are thin: +1.8 ps in ``shift`` at SS and +3.8 ps at FF.
-- The clone was moved to later commits while T13 ran (see above); a second
-  build of the final commit from an empty folder has not been run.
+- The clone was moved to later commits while T13 ran (see above). T14
+  (runs/release.rst) is the build of one commit from an empty folder that
+  closes this item; its shift hold at SS is +12.2 ps.
 - The ECO round's routing was tried on T12's database only up to the first
-  iteration (stopped to free the machine); T13's round is the only complete
-  one.
-- The view check fails in ``shift`` at SS (doc/integration.rst, section
-  10.3).
+  iteration (stopped to free the machine); T13's round and its rerun, and
+  T14's, are the complete ones.
+- The view check failed in ``shift`` at SS on T13's views; the early models
+  added after T13 close it (doc/integration.rst, section 10.3).
 - ``duplicates`` lists the new testbench of the random start-up run
   repeating the four-state reset testbench's instance of the block (26
   lines), and the library and database loading of ``scripts/flow_timing.tcl``

@@ -41,6 +41,10 @@ T12   8         sign-off     +0.3     0         -17.6        0          0     13
 T13   8         sign-off     +10.2    0         +1.8         0          0     13,899     51,228
                 (whole run,                     (``shift``)
                 PASS)
+T14   8         sign-off     +10.2    0         +3.8         0          0     13,899     51,228
+                (whole run,                     (FF)
+                PASS;
+                release)
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
 Area is the synthesized cell area and cells the synthesized cells that were
@@ -56,7 +60,8 @@ routing; T10, window columns spread, not kept; T11 and T12, complete routes)
 and runs/signoff.rst (the whole sign-off runs of T11 and T12) and
 runs/closure.rst (the flow's timing against sign-off's, the flow SDC for
 both modes, the ECO stage, CI at global placement, and T13, the first build
-to pass sign-off). T9's slack is the repair's own
+to pass sign-off) and runs/release.rst (T14, the closing build from an empty
+folder at one commit, and the release run of release 1.0). T9's slack is the repair's own
 figure on global-route parasitics, and its DRC count is the detailed router's
 after its third iteration. From T11 on, slack, hold and DRC are sign-off's
 own figures from a whole ``signoff run`` (runs/signoff.rst): the worst of

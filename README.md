@@ -8,55 +8,60 @@ votes the beam-line intercepts into one histogram per side, and releases a
 48-bit decision (event time and z) exactly 2,304 cycles after the frame's end
 tag. It holds eight SRAM macros and about 51,000 placed cells.
 
-![Routed layout of run T13](runs/route_final.png)
+![Routed layout of run T14](runs/route_final.png)
 
 ## Targets and results
 
 The targets of the specification are compared with the measured results in
 the following table. Every figure names the run that gave it (runs/index.rst).
-The layout figures come from run T13, built by `make signoff` in a clean
-clone of the repository from an empty build folder, and judged by a whole
-`signoff run` in both modes at SS, TT and FF at commit 4ad5385 (RTL of commit
-5304b77), with the result `SIGNOFF PASS` (runs/closure.rst). The build began
-at commit 0297264, and the clone was moved to later commits that changed
-only the ECO stage, records or the sign-off fault; synthesis to routing ran
-once, on inputs equal at every one of them. Figures that
-rest on the abstract fakeram views of the SRAMs are estimates.
+The layout figures come from run T14, the closing build and the release run
+of release 1.0: one `make signoff` in a clean clone of commit ec59f41 (RTL of
+commit 5304b77) from an empty build folder, with no change to the clone
+while it ran, judged by a whole `signoff run` in both modes at SS, TT and FF
+with the result `SIGNOFF PASS`, and then by `signoff run --release` on the
+same build (runs/release.rst). Figures that rest on the abstract fakeram
+views of the SRAMs are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 941 ps, WNS at least 0 | +10.2 ps | T13 sign-off, runs/closure.rst |
-| Hold, every mode and corner | no violation | +1.8 ps at the least (`shift`, SS, `rst_n` to its synchronizer); `func` +3.8 ps at FF | T13 sign-off |
-| DRC, LVS, routing | clean, no class beyond a stock block's | DRC 0 markers, LVS and routing PASS (SRAMs as black boxes) | T13 sign-off |
-| Placed cells | about 50,000 | 51,228 synthesized, 59,317 placed with the tree, buffers and taps | T13 sign-off |
-| Starting utilization | 53% | 52.9% | T13, `make own-checks` |
-| Outline | about 1.6:1, long edge north; die at most 27,990 um² | die 210.276 x 133.110 um (27,990 um²), fixed in flow/config.mk | T13 sign-off |
-| SLVT share | at most 28% of cells | 3.28% | T13, `make own-checks` |
-| Static IR drop | at most 3% (block's own design share 1.5%) | 1.06% (7.42 mV) on VDD, 1.10% (7.67 mV) on VSS | T13 sign-off |
-| Power | reported | 84.7 mW at TT on the workload, 72.0 mW of it in the SRAMs | T13 sign-off |
-| Clocks | slew at most 60 ps at TT, port registers within 47 ps of the mean | 49.9 ps, 24.9 ps | T13 sign-off |
-| SRAM clock pins | balanced with the registers | -3 to +47 ps from the registers' mean of 364 ps at SS, 28 to 32 ps of slew | T13, `make clock-final` |
-| Sliced registers | within 2 um of their sites after routing | 0 of 2,321 beyond 2 um, worst 0.054 um | T13, `make own-checks` |
-| Scan chains | eight, seven on `clk` and one on `ring_clk` | eight chains shift on the final netlist, 823 to 1,426 flops | T13, `make own-checks` |
-| No unknown control output after reset (four-state) | none | none in 2,800 cycles on the final netlist | T13, `make own-checks` |
+| Core clock, setup at SS, `func` | 941 ps, WNS at least 0 | +10.2 ps | T14 sign-off, runs/release.rst |
+| Hold, every mode and corner | no violation | +3.8 ps at the least (FF, both modes); +12.2 ps at SS | T14 sign-off |
+| DRC, LVS, routing | clean, no class beyond a stock block's | DRC 0 markers, LVS and routing PASS (SRAMs as black boxes) | T14 sign-off |
+| Placed cells | about 50,000 | 51,228 synthesized, 59,318 placed with the tree, buffers and taps | T14 sign-off |
+| Starting utilization | 53% | 52.9% | T14, `make own-checks` |
+| Outline | about 1.6:1, long edge north; die at most 27,990 um² | die 210.276 x 133.110 um (27,990 um²), fixed in flow/config.mk | T14 sign-off |
+| SLVT share | at most 28% of cells | 3.28% | T14, `make own-checks` |
+| Static IR drop | at most 3% (block's own design share 1.5%) | 1.06% (7.42 mV) on VDD, 1.10% (7.67 mV) on VSS | T14 sign-off |
+| Power | reported | 84.7 mW at TT on the workload, 72.0 mW of it in the SRAMs | T14 sign-off |
+| Clocks | slew at most 60 ps at TT, port registers within 47 ps of the mean | 49.9 ps, 24.9 ps | T14 sign-off |
+| SRAM clock pins | balanced with the registers | -3 to +47 ps from the registers' mean of 364 ps at SS, 28 to 32 ps of slew | T14, `make clock-final` |
+| Sliced registers | within 2 um of their sites after routing | 0 of 2,321 beyond 2 um, worst 0.054 um | T14, `make own-checks` |
+| Scan chains | eight, seven on `clk` and one on `ring_clk` | eight chains shift on the final netlist, 823 to 1,426 flops | T14, `make own-checks` |
+| No unknown control output after reset (four-state) | none | none in 2,800 cycles on the final netlist | T14, `make own-checks` |
 | Within-frame throughput | at most 1,000 cycles per 1,000 clusters | 1,000 | bench, `test=workload` |
 | Sustained throughput, waits included | reported | 1,300 cycles per 1,000 clusters | bench, `test=workload` |
 | Decision latency | exactly 2,304 cycles | 2,304 in every run | bench, all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% | T13 sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | T13 sign-off, and `make coverage` in CI |
-| Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | T13 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% | T14 sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | T14 sign-off, and `make coverage` in CI |
+| Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | T14 sign-off |
 
 ## Status
 
-The design is signed off. One `make signoff` (T13) built it at full size from
-RTL to GDS at 941 ps, ECO round included, and the whole `signoff run` gave
+Release 1.0 is signed off. One `make signoff` (T14, commit ec59f41) built
+the block at full size from RTL to GDS at 941 ps, ECO round included, and
+built the hand-off views, which equalled the committed ones byte for byte.
+The whole `signoff run` gave
 
     SIGNOFF PASS zvt: 30 passed; not applicable: frozen, antenna, levels, record
 
-with every own check passing. signoff/pending is empty. Continuous
-integration checks the bench, mutants and coverage, the RTL assertions from
-random register starts, and the globally placed design's constraints,
-floorplan and scan chains.
+with every own check passing, and `signoff run --release` on the same build
+gave
+
+    SIGNOFF PASS zvt: 31 passed; not applicable: frozen, antenna, levels
+
+signoff/pending is empty. Continuous integration checks the bench, mutants
+and coverage, the RTL assertions from random register starts, and the
+globally placed design's constraints, floorplan and scan chains.
 
 RTL freeze: the RTL is frozen at commit 5304b77, whose one change (a reset on
 the follower's walk length and hop count) the four-state reset run on the
@@ -65,36 +70,40 @@ netlist asked for. The outline is fixed in flow/config.mk (`DIE_AREA`,
 the locked limits hold it as a goal. An RTL change from here on needs a
 reason from a report, a review or a failing test.
 
-Closed: specification, interface reference, reference model, RTL at
-`LANES` = 8, testbench, constraints for both modes and a flow SDC that times
-every path of both, floorplan with SRAM placement, pin order, slice placement
-and a power grid up to M9, scan insertion with eight chains and buffered scan
-ports, the clock tree with the SRAM clock pins hung on the register tree
-(design review R12), routing on M2 to M7 to zero violations, an ECO stage
-that repairs on sign-off's extraction and reroutes only what it changes, the
-GDS, the hand-off views and the own checks.
+### Release 1.0
 
-Open:
+Release 1.0 is commit ec59f41: every layout figure of the table above and
+every figure of the integration notes' sections 4, 7 and 10 comes from its
+build, T14. The commits after it add only the records of that run and
+documents, and no later change may break `make signoff` on ec59f41.
 
-- The margins are thin: hold at +1.8 ps in `shift` at SS on `rst_n` to its
-  synchronizer's first stage, and +3.8 ps in `func` at FF. T13's ECO round
-  read the first as +9.9 ps, because its session had read the SDC, and so
-  picked the register that the port budgets count from, before any
-  parasitics. The stage now reads the SDC after each extraction (commit
-  62419e3, after T13). Rerun on T13's routed database, it repaired that path
-  and read +12.2 ps at SS and +3.8 ps at FF, but no finished and signed-off
-  build has used it yet (runs/closure.rst).
-- The view check fails in `shift` at SS: the timing model's only
-  clock-to-output arc is the late one, and it overstates hold at
-  `scan_out[1]` by 24.5 ps against the 20 ps bound (doc/integration.rst,
-  section 10.3). The models' errors of 10 to 25 ps are the tool's; the
-  integration notes give the margin that a top must keep.
-- T13's build folder was filled by one `make signoff` from an empty folder,
-  but the clone was moved to later commits while it ran, each changing only
-  the ECO stage or files that no stage reads (runs/closure.rst, section 5).
-  A second build of the final commit from an empty folder has not been run.
-- The release (a repeat of `make signoff` on the release commit from an empty
-  folder, then `signoff run --release`) has not been run.
+Closed at release 1.0: specification, interface reference, reference model,
+RTL at `LANES` = 8, testbench, constraints for both modes and a flow SDC that
+times every path of both, floorplan with SRAM placement, pin order, slice
+placement and a power grid up to M9, scan insertion with eight chains and
+buffered scan ports, the clock tree with the SRAM clock pins hung on the
+register tree (design review R12), routing on M2 to M7 to zero violations, an
+ECO stage that repairs on sign-off's extraction and reroutes only what it
+changes, the GDS, the hand-off views with their check, the integration notes
+and the own checks.
+
+The views are built by `make views` (and by `make signoff`) from the final
+database into `build/views/`: the GDS with the SRAMs as empty cells, the LEF,
+a late and an early timing model for each mode at SS, TT and FF, the netlist
+with and without supply pins, SPEF for each corner, the SDC of each mode and
+the pin table. The LEF, the twelve models and the pin table are committed
+under `views/`, and sign-off holds them equal to each new build.
+
+Open at release 1.0:
+
+- The hold margin at FF is thin: +3.8 ps in both modes, from
+  `u_follower.claim[489]` into `u_follower.claim_odd[41]`.
+- The SRAMs are the kit's abstract fakeram views, with timing at the typical
+  corner only and power at the limits' fixed figures, so every figure through
+  them is an estimate; the GDS holds them as empty cells.
+- The timing models carry no derates, and the early models' clock-to-output
+  delays are estimated at loads other than the block's own
+  (doc/integration.rst, section 10.2).
 - The SRAM clock of `u_clu0a` arrives 47 ps after the registers' mean, the
   latest of the eight SRAMs; its paths meet timing.
 - The sustained rate of frames sent back to back is paced by the walk (a walk
@@ -133,8 +142,8 @@ runs/signoff.csv, which the `record` check compares the next run against.
 `make own-checks-faults` shows each own check failing on a bad input.
 
 `make views` builds the hand-off views from the final database into
-`build/views/` (GDS, LEF, a timing model for each mode and corner, netlists,
-SPEF and SDC) and fails when the routed pins differ from the committed pin
+`build/views/` (GDS, LEF, a late and an early timing model for each mode and
+corner, netlists, SPEF and SDC) and fails when the routed pins differ from the committed pin
 table. `make views-update` copies the LEF, the models and the pin table into
 `views/`, which sign-off holds equal to each new build. `make views-check`
 times the block through its models and compares each port with the routed
