@@ -223,10 +223,10 @@ The current estimate counts 5 mW per 256x64 SRAM and 9 mW per 256x128 SRAM, the
 fixed figures of the limits of the block, and an estimated 40 mW of logic
 (Yambio-ZVT block specification, section 8). Sign-off measured the power on
 the workload at TT as 84.7 mW, 72.0 mW of it in the SRAMs, and the static
-drop within the block, from its M9 pins to its cells, as 1.06% (7.42 mV) on ``VDD`` and
-1.10% (7.67 mV) on ``VSS``, inside the block's 1.5% share (run T14). The power rests
-on the abstract fakeram views of the SRAMs and the limits' fixed SRAM figures,
-and is an estimate.
+drop within the block, from its M9 pins to its cells, as 1.06% (7.42 mV) on
+``VDD`` and 1.10% (7.67 mV) on ``VSS``, inside the block's 1.5% share (run
+T14). The power rests on the abstract fakeram views of the SRAMs and the
+limits' fixed SRAM figures, and is an estimate.
 
 8 Scan and test
 ===============
@@ -386,6 +386,33 @@ own paths, or time them flat.
 written with the ports' driving cells, on an FF model written with the SS
 corner loaded too, on the shift models at SS with the late model read for
 hold, and on a pin table with two pins swapped.
+
+10.4 Slice script and slice check
+---------------------------------
+
+``flow/slices.tcl`` places the bit-sliced registers of the window, the
+search probe, the input pipeline and the fit accumulators as columns, each
+under its ``cl_data`` pin and running south from the core's top row, and
+writes each register's site to ``slice_sites.tsv`` beside the placed
+database (``build/flow/results/asap7/zvt/base/``). The registers are placed
+FIRM, and each stage that resizes them shifts a widened register to the
+nearest free site (``::zvt::slices::repack``) before detailed placement.
+
+``scripts/slice_displacement.tcl`` holds each sliced register within 2 um
+of its site and fails on a register that is missing or further away. The top
+reruns it on the block's own database, not on its own, where the block is an
+abstract:
+
+.. code-block:: text
+
+   ZVT_ODB=build/flow/results/asap7/zvt/base/6_final.odb \
+   ZVT_SLICE_SITES=build/flow/results/asap7/zvt/base/slice_sites.tsv \
+     openroad -no_splash -exit scripts/slice_displacement.tcl
+
+``make own-checks`` runs it so on the final database, and ``make
+check-slices`` on the placed one (``3_place.odb``). On T14 it read ``PASS slice_displacement 6_final: 2321 registers, 0 beyond 2.0
+um, 0 missing, worst 0.054 um``. ``make own-checks-faults`` shows it failing
+on a database with one register moved off its site.
 
 11 Open items
 =============
