@@ -122,9 +122,10 @@ It checks the lock, the design description and the testbench on the RTL, the
 mutants and coverage with `signoff`, runs the RTL assertions from random
 register starts, builds the design through global placement, holds the
 globally placed database to its constraints and floorplan targets, and runs
-`signoff run --early` on it. It took 19 and 21 minutes (1,144 s and 1,243 s)
-in two runs in a clean clone with an empty build folder, each beside another
-layout job (runs/closure.rst, section 4). Single stages are `make synth`, `make floorplan`, `make place`,
+`signoff run --early` on it. With an empty `HOME` in a clean clone of commit
+665f0c2 with an empty build folder, `.ci/run` passed in 1,066 s (18 minutes)
+with the machine otherwise idle; earlier runs beside another layout job took
+1,144 s and 1,243 s (runs/closure.rst, section 4). Single stages are `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco` and `make final` (to the GDS), and
 `make gplace` stops at global placement; each keeps its database under
 `build/flow/` and is rerun only when the content of its inputs changes.
