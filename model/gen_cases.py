@@ -740,8 +740,10 @@ def case_dense():
     hits += bundle(rng, DEFAULT, 1, 60, 12, 7, 30, 8000)
     case.frame(arrange(hits, rng), note="bundle")
 
-    # Windows at the lane boundaries for 8, 12 and 16 lanes
-    for sizes in ([8, 9, 8], [12, 13, 12], [16, 17, 16]):
+    # Windows at the lane boundaries for 8, 12 and 16 lanes. The window of 25
+    # follows one of 26, whose last cluster stays in entry 25 and would match
+    # the last probe below if that entry were read.
+    for sizes in ([8, 9, 8], [12, 13, 12], [16, 17, 16], [26, 25, 26]):
         hits = window_sizes(DEFAULT, 0, 140, sizes, 4000)
         hits += window_sizes(DEFAULT, 1, 140, sizes, 9000)
         case.frame(arrange(hits), note=f"windows of {sizes[1]}")
@@ -804,6 +806,11 @@ def case_dense():
         require(linked == 12 * len(frame_tests) + at_edge and len(result.segments) == at_edge,
                 case, f"{note}: {linked} links, {len(result.segments)} segments")
 
+    windows = case.result("windows of 25")
+    sizes = [len(group.members) for group in windows.frame.groups]
+    last_probes = [cluster.index for cluster in windows.frame.clusters if cluster.row == 138 and cluster.pad == 204]
+    require(sizes == [26, 25, 26] * 2 and len(last_probes) == 2
+            and not any(windows.links[index] for index in last_probes), case, "window of 25, last probes unlinked")
     require(case.result("thirty").largest_window >= 30, case, "windows of 30")
     require(case.result("overflow").frame.cluster_drops == 7, case, "48 per group")
     require(case.result("overflow").largest_window == 48, case, "full window")

@@ -45,13 +45,15 @@ L clusters costs L + 1 cycles.
 Mutants and coverage
 ====================
 
-The counts are given in the following table.
+The counts are given in the following table. The mutant rows are from
+``signoff run --only mutants -j 4`` after the window of 25 was added to
+``dense``, and the coverage rows are from the run before it.
 
 ============================== ================= ===========
 Check                          Result            Bar
 ============================== ================= ===========
 mutants, all modules           30 of 30 (100%)   85%
-mutants, control logic         17 of 20 (85%)    70%
+mutants, control logic         18 of 20 (90%)    70%
 coverage, lines                945 of 945        90%
 coverage, branches             323 of 324        90%
 ============================== ================= ===========
@@ -79,19 +81,44 @@ which an update must be ignored (one to five ring edges) are derived from the
 two-flop synchronizers of the interface reference, section 4.3, which gives
 the handshake in clock cycles, not ring edges.
 
-The survivors of the control draw are listed here with the reason that no case
-reaches them:
+Three mutants of the control draw change no output, so no case can catch them,
+and signoff's proofs of this do not always finish in their time. Each is listed
+here with the reason and the case that holds the reason at the ports.
 
-* ``zvt_follower`` ``read_begin`` stuck at 1 while visiting, and ``hops[10]``
-  stuck at 0: the first is rewritten every visit and used only after one, the
-  second is set only after the 1,024th hop, when the walk has stopped.
-* ``zvt_window`` load of entry 25 while the group holds exactly 25 entries: the
-  entry is not valid then and a 26th cluster writes it again.
+* ``zvt_follower`` ``read_begin`` loaded in every cycle instead of at a visit
+  only. A point's begin mark is taken only in the cycle after a visit, when
+  both versions hold the value loaded at that visit. In the run of the table
+  signoff set it aside as a read that no output uses. In an earlier run its
+  proof did not finish and it counted as a survivor, which gave 17 of 20. A
+  copy of the RTL that also takes a point after a start hop fails eleven of the
+  twelve cases at the ports.
+* ``zvt_follower`` ``hops[10]`` stuck at 0. The bit is set only by the 1,024th
+  hop, after which the walk has stopped, and the next frame clears the count
+  before it is read again. ``truncation`` walks exactly 1,024 hops and one hop
+  beyond. A copy that allows one hop more fails ``truncation`` and
+  ``ring_reset``.
+* ``zvt_window`` entry 25 loaded while the group holds exactly 25 entries. The
+  entry is not valid in a window of 25, and a 26th cluster writes it again.
+  ``dense`` now has a window of 25 that follows one of 26, so entry 25 still
+  holds a cluster that matches the last probe of the row below. A copy that
+  reads entry 25 in a window of 25 fails ``dense`` with a wrong segment and
+  passes the other cases. No case had a window of exactly 25 before.
 
-Mutants that only change a RAM's idle pins or scan mode are set aside by
-signoff's own rule and redrawn (in the last run, two in the draw of all modules,
-the link SRAM chip enable and a histogram SRAM enable in scan mode, and one in
-the control draw).
+These cases hold the reasons, not the mutants, and the last two stay
+survivors. The effect of each mutant was checked once, on copies of the RTL
+outside the repository, with assertions bound into the two modules. With the
+change made by hand, the assertion on the changed register fails
+(``truncation`` and ``ring_edge`` for ``hops[10]``, ``dense`` for entry 25,
+every case for ``read_begin``). On the unchanged RTL, the assertion that the
+register is never read while the two versions differ holds in all twelve
+cases. The testbench does not carry these assertions, because signoff's bench
+may not reach inside the design, and the RTL does not carry them.
+
+Mutants that only change a RAM's idle pins, reads that no output uses or scan
+mode are set aside by signoff's own rule and redrawn. In the run of the table
+these were the link read enable and the link SRAM chip enable in the draw of
+all modules, and ``read_begin`` and a histogram SRAM enable in scan mode in the
+control draw.
 
 The one branch not covered is the saturation of a histogram count at 65,535,
 which a frame of at most about 170 segments cannot reach.

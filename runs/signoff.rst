@@ -133,8 +133,8 @@ Sign-off of the rebuilt design (T12)
 =====================================
 
 T12 (runs/route.rst) carries the fixes above and was signed off with the same
-command from commit 8ffca0b, in a second checkout of the repository under
-/var/cache so that T11's files stayed intact meanwhile. That checkout had no
+command from commit 8ffca0b, in a second checkout of the same commit, so that
+T11's files stayed intact meanwhile. That checkout had no
 locked copy beside it, so ``lock`` had nothing to compare there (N/A); it
 passes in the main checkout (``signoff run --only lock``). The run took 20
 minutes. Its verdict line:
