@@ -9,7 +9,9 @@ Yambio-ZVT interface reference
 This document defines what is seen at the ports of the ``zvt`` macro and
 what the block computes from its inputs, exactly enough for a testbench and
 for the reference model in ``model/``. Cycle counts are core clock (``clk``)
-cycles. All counts and fields are unsigned unless stated.
+cycles. All counts and fields are unsigned unless stated. Releases 1.0 and 1.1
+of the block differ only in when a side has a peak (section 9.1), and
+everything else applies to both.
 
 1 Ports
 =======
@@ -424,8 +426,28 @@ full is dropped from the stream, still votes, and adds one to the decision's
 -----------------------
 
 Each side has 1,024 bins of 16-bit counts, cleared for each frame. A vote adds
-one, saturating at 65,535. The side's peak is the bin with the highest count,
-ties to the lower bin. A side with no vote has no peak.
+one, saturating at 65,535. The side's strongest bin is the bin with the highest
+count, ties to the lower bin.
+
+In release 1.0 the strongest bin is the side's peak whenever the side cast a
+vote, and only a side without votes has no peak. From release 1.1 (the
+peak-votes ECO) the strongest bin is the side's peak only when it holds at
+least two votes. A side whose strongest bin holds one vote then has no peak,
+as a side without votes. Because the strongest bin is chosen as before, a bin
+of one vote at a lower index does not hide a bin of two or more votes. The
+following examples give the peak of one side for some sets of counts, with all
+other bins at 0.
+
+============================== =============== ===============
+Counts of one side             Release 1.0     Release 1.1
+============================== =============== ===============
+no vote                        no peak         no peak
+bin 300: 1                     300             no peak
+bin 300: 1, bin 700: 1         300             no peak
+bin 300: 1, bin 700: 2         700             700
+bin 300: 2, bin 700: 2         300             300
+bin 300: 2, bin 700: 1         300             300
+============================== =============== ===============
 
 9.2 Words
 ---------
@@ -438,8 +460,10 @@ Bits   Field              Meaning
 ====== ================== ===========================================================
 10:0   ``time``           ``bin_a + bin_c``, event time in half bins; 0 without two peaks
 21:11  ``z``              ``bin_a - bin_c``, two's complement; 0 without two peaks
-22     ``no_peak_a``      side A cast no vote
-23     ``no_peak_c``      side C cast no vote
+22     ``no_peak_a``      side A has no peak (section 9.1), which in release 1.0
+                          means that it cast no vote and from release 1.1 that
+                          its strongest bin holds fewer than two votes
+23     ``no_peak_c``      as ``no_peak_a``, for side C
 24     ``truncated``      the walk reached the hop limit (section 6.2)
 25     ``order_error``    the frame had an order error (section 3.2)
 26     ``discarded``      words were discarded after a core reset before this frame

@@ -27,6 +27,10 @@ the kit, and figures derived from it are marked as estimates.
 The ports, the words on them and the behaviour seen at the ports are defined in
 the Yambio-ZVT interface reference, which this specification does not repeat.
 
+Release 1.0 of the block is frozen. Release 1.1 is an ECO on its routed
+database that changes one behaviour, the rule for the peak of a side
+(section 2.1).
+
 2 Data flow
 ===========
 
@@ -63,6 +67,15 @@ read-modify-write. After the last hop of the frame an end-of-frame token follows
 the segments down the same path. At the token the histogram pair forms the
 decision, and the decision unit holds it in the release queue until 2,304 cycles
 after the end tag of the frame.
+
+Each histogram keeps a running peak of its frame, the highest count so far and
+its bin, and reports it with a no-peak bit (``report_no_peak``) one cycle after
+the token. In release 1.0 the bit is set only when the side cast no vote. From
+release 1.1 it is also set when the peak count is below 2, because a single vote
+comes from a single segment, and one segment from a noise hit or an out-of-time
+track gives a random event time and z. The change is a few gates for each side
+in ``zvt_histogram``. The rule seen at the ports is given in the Yambio-ZVT
+interface reference, section 9.1.
 
 2.2 Slots and configuration copies
 ----------------------------------
