@@ -292,7 +292,7 @@ check-floorplan-fault: gplace
 early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/$(CHECK_DB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: cases bench mutants coverage startup-random startup-random-fault place-check check-floorplan \
+ci: cases bench eco-peak-bench mutants coverage startup-random startup-random-fault place-check check-floorplan \
     check-floorplan-fault early
 
 # ------------------------------------------------------------------------------
@@ -393,7 +393,7 @@ own-checks-faults:
 	exit $$missed
 
 # The whole flow to GDS, the hand-off views, then signoff run and the own
-# checks, outside CI. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# checks, outside CI, for release 1.0 and then for the ECO of release 1.1. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the figures. The own checks run whatever the verdict, and
 # a non-zero exit of signoff or a failed own check fails the target at the
 # end. Sign-off holds the committed views equal to the built ones.
@@ -410,8 +410,14 @@ signoff: final
 	verdict="$$(grep -E '^SIGNOFF ' build/signoff/zvt.log | tail -n 1)"; \
 	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(OWN)/own_checks.txt; } \
 	  > build/signoff/summary.txt; \
-	cat build/signoff/summary.txt; \
-	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(OWN)/own_checks.txt)" -eq 5 ]
+	cat build/signoff/summary.txt
+	@release=0; \
+	[ $$(cat build/signoff/zvt.exit) -eq 0 ] && [ "$$(grep -c '^PASS' $(OWN)/own_checks.txt)" -eq 5 ] || release=1; \
+	eco=0; \
+	$(MAKE) --no-print-directory eco-peak-signoff || eco=1; \
+	echo "signoff: release 1.0 $$([ $$release -eq 0 ] && echo passed || echo failed)," \
+	     "release 1.1 (eco_peak) $$([ $$eco -eq 0 ] && echo passed || echo failed)"; \
+	[ $$release -eq 0 ] && [ $$eco -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -460,12 +466,14 @@ views: $(VIEWS_AFTER)
 views-files: $(VIEWS_FILES)
 
 # Copies the built LEF, pin table and timing models into views/ for a commit
+VIEWS_UPDATE_DIR ?= views
+
 views-update:
 	@for file in $(VIEWS_KEPT); do \
 	  test -f $(VIEWS)/$$file || { echo "views-update: no $(VIEWS)/$$file, run make views"; exit 1; }; \
 	done
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(VIEWS_KEPT)) views/
+	mkdir -p $(VIEWS_UPDATE_DIR)
+	cp $(addprefix $(VIEWS)/,$(VIEWS_KEPT)) $(VIEWS_UPDATE_DIR)/
 
 # Liberty files of a corner, from the platform and the flow's SRAM views. The
 # list keeps its date while its content stands, so that the models are not
@@ -612,3 +620,90 @@ views-check-fault: views
 	fi
 	@grep -E '^views: the routed pins differ' $(VIEWS_FAULT)/pins_check.log \
 	  || { echo "views-check-fault: no pin order verdict, see $(VIEWS_FAULT)/pins_check.log"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Release 1.1: a peak needs two votes, as an ECO on release 1.0's layout
+# ------------------------------------------------------------------------------
+
+# Release 1.0's RTL, bench and scripts stay as they are. The patches in eco/
+# are applied to a copy of rtl/, tb/ and model/, whose model then writes the
+# bench cases, and the ECO script edits release 1.0's 6_final.odb into a build
+# folder of its own, which the flow's finishing stage takes to GDS.
+ECO_PEAK          := build/eco_peak
+ECO_PEAK_SRC      := $(ECO_PEAK)/src
+ECO_PEAK_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_PEAK_FLOW     := $(ECO_PEAK)/flow
+ECO_PEAK_RESULTS  := $(ECO_PEAK_FLOW)/results/asap7/zvt/base
+ECO_PEAK_VIEWS    := $(ECO_PEAK)/views
+ECO_PEAK_OWN      := $(ECO_PEAK)/own
+ECO_PEAK_CONFIG   := signoff/zvt_eco_peak.toml
+ECO_PEAK_OUT      := build/signoff/zvt_eco_peak
+# Release 1.0's build, whatever BUILD a sub-make is given
+RELEASE_RESULTS   := build/flow/results/asap7/zvt/base
+RELEASE_STAMPS    := build/flow/stamps
+ECO_PEAK_INPUTS    = eco/eco_peak.tcl $(SDC_FLOW) $(SDC_FUNC)
+
+.PHONY: eco-peak-src eco-peak-synth eco-peak eco-peak-stage eco-peak-bench eco-peak-views \
+        eco-peak-views-update eco-peak-signoff
+
+eco-peak-src:
+	@test -n "$(ECO_PEAK_PATCHES)" || { echo "eco-peak-src: no patch in eco/"; exit 1; }
+	@rm -rf $(ECO_PEAK_SRC)
+	@mkdir -p $(ECO_PEAK_SRC)
+	@cp -r rtl tb model $(ECO_PEAK_SRC)/
+	@for patch in $(ECO_PEAK_PATCHES); do \
+	  patch -d $(ECO_PEAK_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	    > $(ECO_PEAK)/patch.log 2>&1 \
+	    || { cat $(ECO_PEAK)/patch.log; echo "eco-peak-src: $$patch does not apply"; exit 1; }; \
+	  echo "eco-peak-src: $$patch applied"; \
+	done
+	python3 $(ECO_PEAK_SRC)/model/zvt_model.py --selftest
+	python3 $(ECO_PEAK_SRC)/model/gen_cases.py --out $(ECO_PEAK_SRC)/tests/cases > $(ECO_PEAK)/cases.log
+
+# The patched RTL synthesized as release 1.0's was, for the equivalence proof
+eco-peak-synth: eco-peak-src
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_PEAK)/synth RTL="$$(ls $(ECO_PEAK_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
+
+eco-peak-bench: eco-peak-src
+	signoff run $(ECO_PEAK_CONFIG) --only lock,design,bench --out build/signoff/eco_peak_bench
+
+# The ECO starts from release 1.0's final stage; its stamp stands for all of
+# release 1.0's inputs
+eco-peak: final
+	@mkdir -p $(ECO_PEAK_FLOW)/stamps $(ECO_PEAK_RESULTS)
+	@cp $(RELEASE_STAMPS)/final $(ECO_PEAK_FLOW)/stamps/release
+	@$(MAKE) --no-print-directory eco-peak-stage BUILD=$(ECO_PEAK_FLOW)
+
+# Run with BUILD set to the ECO's flow folder
+eco-peak-stage:
+	$(call run_stage,eco_peak,ECO,release,$(ECO_PEAK_INPUTS),run RUN_SCRIPT=$(CURDIR)/eco/eco_peak.tcl RUN_LOG_NAME_STEM=5_eco_peak,5_route.odb,$(DONT_USE_LATE),cp $(RELEASE_RESULTS)/6_final.odb $(RESULTS)/5_eco_start.odb && cp $(RELEASE_RESULTS)/6_final.sdc $(RESULTS)/5_eco_start.sdc &&)
+	$(call run_stage,eco_peak_final,Finishing,eco_peak,$(FINAL_INPUTS),do-finish do-gds,6_final.gds,$(DONT_USE_LATE),)
+
+eco-peak-views: eco-peak
+	@$(MAKE) --no-print-directory views VIEWS=$(ECO_PEAK_VIEWS) VIEWS_DB=$(ECO_PEAK_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(ECO_PEAK_RESULTS)/6_final.gds
+
+# Copies the ECO's timing models into views/eco_peak/ for a commit; its LEF
+# and pin table are release 1.0's
+eco-peak-views-update:
+	@$(MAKE) --no-print-directory views-update VIEWS=$(ECO_PEAK_VIEWS) VIEWS_KEPT="$(notdir $(VIEWS_MODELS))" \
+	  VIEWS_UPDATE_DIR=views/eco_peak
+
+# Sign-off of the ECO's database and the own checks on it. The floorplan and
+# the scan chains are release 1.0's.
+eco-peak-signoff: eco-peak eco-peak-synth
+	@mkdir -p build/signoff
+	@rm -f build/signoff/zvt_eco_peak.exit
+	@$(MAKE) --no-print-directory eco-peak-views
+	@status=0; \
+	signoff run $(ECO_PEAK_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_PEAK_OUT) $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee build/signoff/zvt_eco_peak.log || status=$$?; \
+	echo $$status > build/signoff/zvt_eco_peak.exit
+	-@$(MAKE) --no-print-directory own-checks OWN=$(ECO_PEAK_OWN) ZVT_ODB=$(ECO_PEAK_RESULTS)/6_final.odb \
+	  ZVT_FLOORPLAN_ODB=$(RELEASE_RESULTS)/2_floorplan.odb
+	@status=$$(cat build/signoff/zvt_eco_peak.exit); \
+	verdict="$$(grep -E '^SIGNOFF ' build/signoff/zvt_eco_peak.log | tail -n 1)"; \
+	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(ECO_PEAK_OWN)/own_checks.txt; } \
+	  > build/signoff/summary_eco_peak.txt; \
+	cat build/signoff/summary_eco_peak.txt; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(ECO_PEAK_OWN)/own_checks.txt)" -eq 5 ]
