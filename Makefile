@@ -644,7 +644,7 @@ RELEASE_STAMPS    := build/flow/stamps
 ECO_PEAK_INPUTS    = eco/eco_peak.tcl $(SDC_FLOW) $(SDC_FUNC)
 
 .PHONY: eco-peak-src eco-peak-synth eco-peak eco-peak-stage eco-peak-bench eco-peak-views \
-        eco-peak-views-update eco-peak-signoff
+        eco-peak-pictures eco-peak-views-update eco-peak-signoff
 
 eco-peak-src:
 	@test -n "$(ECO_PEAK_PATCHES)" || { echo "eco-peak-src: no patch in eco/"; exit 1; }
@@ -682,6 +682,11 @@ eco-peak-stage:
 eco-peak-views: eco-peak
 	@$(MAKE) --no-print-directory views VIEWS=$(ECO_PEAK_VIEWS) VIEWS_DB=$(ECO_PEAK_RESULTS)/6_final.odb \
 	  VIEWS_GDS=$(ECO_PEAK_RESULTS)/6_final.gds
+
+# The finished layout, and the ECO's gates highlighted in the area around them
+eco-peak-pictures: eco-peak
+	@ZVT_PICTURE_INSTANCES='eco_peak_*' $(MAKE) --no-print-directory pictures-only BUILD=$(ECO_PEAK_FLOW) \
+	  PICTURE_STAGES=6_final
 
 # Copies the ECO's timing models into views/eco_peak/ for a commit; its LEF
 # and pin table are release 1.0's

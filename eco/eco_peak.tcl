@@ -289,13 +289,33 @@ proc ::zvt::eco_peak::route {} {
   error "eco_peak: detailed routing failed after $route_tries tries"
 }
 
-# Global routing of the nets without wires, then detailed routing
+# Every net on the given instances must have wires
+proc ::zvt::eco_peak::check_wires {insts} {
+  set open {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL" && [lsearch -exact $open [$net getName]] < 0} {
+        lappend open [$net getName]
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "eco_peak: nets without wires after routing: $open"
+  }
+}
+
+# Global routing of the whole block, so that every net without wires gets
+# guides, then detailed routing of those nets. Incremental global routing
+# reroutes only nets whose pins moved to other routing cells: the peak_valid
+# net of side A, which lost its mux pin and gained the new gate's pin in the
+# same cell, kept no guides, and the router left it open.
 proc ::zvt::eco_peak::route_changed {insts} {
   unroute $insts
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_peak.rpt
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_peak.rpt
   keep_guides
   route
+  check_wires $insts
 }
 
 # ------------------------------------------------------------------------------
@@ -338,7 +358,7 @@ proc ::zvt::eco_peak::report_endpoints {reports} {
   foreach report $reports {
     set pin [get_pins [$report getName]/D]
     puts [format "eco_peak endpoint %-40s setup %8.2f ps  hold %8.2f ps" [$report getName] \
-            [sta::time_sta_ui [get_property $pin slack_max]] [sta::time_sta_ui [get_property $pin slack_min]]]
+            [get_property $pin slack_max] [get_property $pin slack_min]]
   }
 }
 
@@ -354,7 +374,6 @@ source $::env(FASTROUTE_TCL)
 foreach {layer adjust} $::env(ZVT_GRT_ADJUST) {
   set_global_routing_layer_adjustment $layer $adjust
 }
-global_route -start_incremental
 
 ::zvt::eco_peak::registers
 set before  [::zvt::eco_peak::snapshot]
@@ -388,7 +407,6 @@ if {![::zvt::eco_peak::report after]} {
 }
 
 # Repair on data paths only: the clock tree stays as released
-global_route -start_incremental
 set before [::zvt::eco_peak::snapshot]
 repair_timing -setup -setup_margin $::zvt::eco_peak::setup_margin -verbose
 repair_timing -hold -hold_margin $::zvt::eco_peak::hold_margin -verbose

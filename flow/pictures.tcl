@@ -30,3 +30,34 @@ gui::set_display_controls "Nets/Ground"      visible false
 gui::set_display_controls "Layers/M8"        visible false
 gui::set_display_controls "Layers/M9"        visible false
 save_image -area $area -resolution $resolution [file join [pwd] ${prefix}_cells.png]
+
+# Instances that match ZVT_PICTURE_INSTANCES, highlighted in the area around
+# them, with the supply wires still hidden
+if {[info exists ::env(ZVT_PICTURE_INSTANCES)]} {
+  set bounds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(ZVT_PICTURE_INSTANCES) [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {index value} [list 0 [$box xMin] 1 [$box yMin] 2 [$box xMax] 3 [$box yMax]] {
+      set value [ord::dbu_to_microns $value]
+      if {[llength $bounds] < 4} {
+        lappend bounds $value
+      } elseif {($index < 2 && $value < [lindex $bounds $index]) || ($index >= 2 && $value > [lindex $bounds $index])} {
+        lset bounds $index $value
+      }
+    }
+  }
+  if {[llength $bounds] < 4} {
+    error "pictures: no instance matches $::env(ZVT_PICTURE_INSTANCES)"
+  }
+  select -type Inst -name $::env(ZVT_PICTURE_INSTANCES) -highlight 0
+  select -type Net -name $::env(ZVT_PICTURE_INSTANCES) -highlight 1
+  gui::clear_selections
+  gui::set_display_controls "Nets/*" visible false
+  set margin 8.0
+  set zoom [list [expr {[lindex $bounds 0] - $margin}] [expr {[lindex $bounds 1] - $margin}] \
+                 [expr {[lindex $bounds 2] + $margin}] [expr {[lindex $bounds 3] + $margin}]]
+  save_image -area $zoom -resolution 0.02 [file join [pwd] ${prefix}_instances.png]
+}
