@@ -15,8 +15,32 @@ gds   = "build/eco_peak/flow/results/asap7/zvt/base/6_final.gds"
 # Release 1.0's routed database
 [frozen]
 start  = "build/flow/results/asap7/zvt/base/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 changes the no-peak report of each side by gates added to release 1.0's routed layout"
+
+# The ECO's own targets, from the patch: on each side three AND5 and one AO31
+# are added, and the nets rerouted are their four outputs, the fifteen count
+# bits 15:1 and peak_valid that they read. Nothing is removed, resized or
+# moved, since timing repair is not expected on paths this short.
+[[goal]]
+figure = "cells_added"
+max    = 8
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
 
 # Memories
 [[macro]]
