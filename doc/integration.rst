@@ -431,3 +431,49 @@ The following items are open at release 1.0 and concern the top:
   per 1,000 clusters on the workload, against 1,000 within a frame (Yambio-ZVT
   block specification, section 5.5).
 
+12 Release 1.1
+==============
+
+Release 1.1 changes one behaviour of the block, as an ECO on the routed
+database of release 1.0: a side has a peak only when its strongest bin holds
+at least two votes (Yambio-ZVT interface reference, section 9.1). A decision
+whose side A or C had one vote in its strongest bin now has that side's
+``no_peak`` bit set, and without two peaks its ``time`` and ``z`` are 0. A top
+that took a decision with one-vote peaks as an event must now read it as a
+frame without one. Ports, latency and every other field are unchanged.
+
+12.1 Views
+----------
+
+No pin moved, and the outline and the power grid are release 1.0's, so the
+abstract and the pin table in ``views/`` serve both releases. The timing
+models of release 1.1 are committed in ``views/eco_peak/``, with the same
+names and the same use as in section 10.2. ``make eco-peak-views`` builds all
+views of release 1.1 into ``build/eco_peak/views`` from the ECO's database
+(``build/eco_peak/flow/results/asap7/zvt/base/6_final.odb``), and fails when
+its routed pins differ from ``views/zvt_pins.tsv``. The models differ from
+release 1.0's by the eight cells' area (1.16 um²) and by less than 0.2 ps on
+any arc. The view check of section 10.3 on the ECO's database of run E2 read
+the same figures as on release 1.0 (setup +8.26 ps and hold -7.23 ps at SS,
++3.68 ps and -2.99 ps at FF in ``func``, against the 10 ps bound).
+
+The slice check of section 10.4 runs on the ECO's database with the same
+sites file, because the ECO moved no register:
+
+.. code-block:: text
+
+   ZVT_ODB=build/eco_peak/flow/results/asap7/zvt/base/6_final.odb \
+   ZVT_SLICE_SITES=build/flow/results/asap7/zvt/base/slice_sites.tsv \
+     openroad -no_splash -exit scripts/slice_displacement.tcl
+
+12.2 Timing and power
+---------------------
+
+The ECO adds eight cells, three AND5 and one AO31 on each side, next to the
+side's ``report_no_peak`` register, and reroutes 40 nets. The new paths run
+from the peak count registers to that register, inside the block, and no
+path to or from a port passes through them. Sign-off of release 1.1 found
+the same worst paths and slacks as release 1.0 in both modes at SS, TT and
+FF, the same power on the workload and the same static drop (run T15,
+runs/eco_peak.rst).
+

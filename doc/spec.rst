@@ -727,5 +727,13 @@ scripts of section 10.5. The block is signed off when one such run gives SIGNOFF
 PASS and the scripts pass. Until then each miss stands in ``signoff/pending``
 with its figure.
 
+Release 1.1 has a configuration of its own, ``signoff/zvt_eco_peak.toml``,
+with the same limits. It judges the ECO's database against the patched RTL
+and bench, keeps release 1.0's ports, pins, pin order, outline, clock tree
+and placement in its ``[frozen]`` table, and holds the ECO to its own goals on
+the cells added, removed, resized and moved and the nets rerouted. CI also
+applies the ECO's patches and runs its ``lock``, ``design`` and ``bench``
+checks, and ``make signoff`` signs off release 1.0 and then release 1.1.
+
 This specification was written before the RTL. Figures from runs are recorded in
 ``runs/``, and those entered here name their run.
