@@ -45,18 +45,23 @@ L clusters costs L + 1 cycles.
 Mutants and coverage
 ====================
 
-The counts are given in the following table. The mutant rows are from
-``signoff run --only mutants -j 4`` after the window of 25 was added to
-``dense``, and the coverage rows are from the run before it.
+The counts are given in the following table, from the sign-off of release
+1.0 in run T15 (runs/eco_peak.rst), which has the window of 25 in ``dense``.
+A ``signoff run --only mutants -j 4`` of the same RTL and bench gave the
+same mutant counts.
 
 ============================== ================= ===========
 Check                          Result            Bar
 ============================== ================= ===========
 mutants, all modules           30 of 30 (100%)   85%
 mutants, control logic         18 of 20 (90%)    70%
-coverage, lines                945 of 945        90%
-coverage, branches             323 of 324        90%
+coverage, lines                955 of 955        90%
+coverage, branches             328 of 329        90%
 ============================== ================= ===========
+
+The control figure varies between runs. A mutant whose proof of equivalence
+does not finish in its time counts as a survivor, so the same draw has read
+17 of 20 (85%) when the proof on ``read_begin`` was cut short.
 
 Before the edge cases were added the bench caught 21 of 30 (at 12 lanes); with
 them, 27 of 30 and 16 of 20 at 12 lanes. The new frames put

@@ -109,14 +109,14 @@ power, clock slew, port skew, SLVT share, utilization, slices, scan chains,
 the reset run, synthesized cells, bench, mutants and coverage) are equal to
 the figures that the README gave, to the digits that it gave.
 
-=================== ================================ ================================
-Figure              README (T13)                     T14
-=================== ================================ ================================
-hold, worst         +1.8 ps (``shift``, SS, ``rst_n``) +3.8 ps (FF, both modes)
-hold, ``shift`` SS  +1.8 ps                          +12.2 ps
-hold, ``shift`` TT  +6.4 ps                          +9.1 ps
-placed cells        59,317                           59,318 (one more hold buffer)
-=================== ================================ ================================
+=================== ==================================== ================================
+Figure              README (T13)                         T14
+=================== ==================================== ================================
+hold, worst         +1.8 ps (``shift``, SS, ``rst_n``)   +3.8 ps (FF, both modes)
+hold, ``shift`` SS  +1.8 ps                              +12.2 ps
+hold, ``shift`` TT  +6.4 ps                              +9.1 ps
+placed cells        59,317                               59,318 (one more hold buffer)
+=================== ==================================== ================================
 
 Of the other report figures, the cell area (8,853.85 against 8,853.75 um²),
 the wire length (305,528 against 305,527 um), the vias (570,172 against
@@ -213,9 +213,12 @@ and passed on all 18. No item is open: signoff/pending is empty.
 - Sign-off's DRC deck ran on 62 of the die's 308 windows in both runs, as
   its notes say; the other windows were not checked. Its 40,440 markers in
   the 18 rules that stock blocks break too are not judged.
-- The control draw of mutants left two survivors, ``hops[10]`` of the
-  follower stuck at 0 and a load term of the window's entry 25 stuck at 1;
-  runs/bench.rst gives why no case reaches them.
+- The control draw of mutants has three survivors, not two as this record
+  first said: ``read_begin`` of the follower loaded at every cycle (set
+  aside in T14's draw as a read that no output uses, a survivor when its
+  proof does not finish in time), ``hops[10]`` of the follower stuck at 0
+  and a load term of the window's entry 25 stuck at 1. None changes an
+  output; runs/bench.rst gives the reasons and the cases that hold them.
 - The early timing models move each clock-to-output table by one offset,
   taken at the block's own load on the port; at other loads the early delay
   is estimated.
