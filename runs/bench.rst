@@ -61,7 +61,11 @@ coverage, branches             328 of 329        90%
 
 The control figure varies between runs. A mutant whose proof of equivalence
 does not finish in its time counts as a survivor, so the same draw has read
-17 of 20 (85%) when the proof on ``read_begin`` was cut short.
+17 of 20 (85%) when the proof on ``read_begin`` was cut short. Release 1.1's
+draw (runs/eco_peak.rst) holds the same mutants, and there ``read_begin``
+counted as a survivor in each of its three runs, which gives 17 of 20; its
+bench adds twelve peak frames to ``odd_even`` and reached 955 of 955 lines
+and 328 of 329 branches.
 
 Before the edge cases were added the bench caught 21 of 30 (at 12 lanes); with
 them, 27 of 30 and 16 of 20 at 12 lanes. The new frames put

@@ -45,6 +45,17 @@ T14   8         sign-off     +10.2    0         +3.8         0          0     13
                 (whole run,                     (FF)
                 PASS;
                 release)
+E1    8         ECO sign-off +10.2    0         +3.8         0          0     13,899     51,228
+                (FAIL, one                      (FF)                                     + 8
+                open net)
+E2    8         ECO sign-off +10.2    0         +3.8         0          0     13,899     51,228
+                (all but                        (FF)                                     + 8
+                record)
+T15   8         sign-off     +10.2    0         +3.8         0          0     13,899     51,228
+                (whole run,                     (FF)                                     (+ 8 in
+                both                                                                     1.1)
+                releases
+                PASS)
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
 Area is the synthesized cell area and cells the synthesized cells that were
@@ -68,6 +79,14 @@ own figures from a whole ``signoff run`` (runs/signoff.rst): the worst of
 both modes at SS, and the markers of the kit's DRC deck in classes that stock
 blocks do not have. T11 is the first build of the frozen RTL (commit
 5304b77).
+
+E1 and E2 are the trials of release 1.1's ECO on T14's database, and T15 is
+the closing build of both releases, release 1.0 and then the ECO on it, from
+an empty folder (runs/eco_peak.rst). Their rows give the ECO's own sign-off,
+whose layout is release 1.0's with eight cells added; area and cells are
+those of release 1.0's synthesis, since the ECO does not resynthesize the
+block. In the ECO's own sign-off, hold is the worst of both modes at every
+corner, as for T14.
 
 The testbench figures, the mutant counts and coverage are recorded in
 runs/bench.rst.

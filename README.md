@@ -6,7 +6,9 @@ built as one flat ASAP7 hard macro (`zvt`) for 1.0625 GHz (941 ps) at SS,
 links into track segments, fits each segment's drift time against row radius,
 votes the beam-line intercepts into one histogram per side, and releases a
 48-bit decision (event time and z) exactly 2,304 cycles after the frame's end
-tag. It holds eight SRAM macros and about 51,000 placed cells.
+tag. It holds eight SRAM macros and about 51,000 placed cells. Release 1.1
+changes one behaviour, a side's peak now needs two votes, as an ECO on
+release 1.0's routed layout.
 
 ![Routed layout of run T14](runs/route_final.png)
 
@@ -19,8 +21,20 @@ of release 1.0: one `make signoff` in a clean clone of commit ec59f41 (RTL of
 commit 5304b77) from an empty build folder, with no change to the clone
 while it ran, judged by a whole `signoff run` in both modes at SS, TT and FF
 with the result `SIGNOFF PASS`, and then by `signoff run --release` on the
-same build (runs/release.rst). Figures that rest on the abstract fakeram
-views of the SRAMs are estimates.
+same build (runs/release.rst). Run T15 built release 1.0 once more with
+one `make signoff` in a clean clone of commit fd769b1 from an empty build
+folder: every figure of the table came out equal, the databases from
+synthesis to the final one byte for byte (runs/eco_peak.rst). Figures that
+rest on the abstract fakeram views of the SRAMs are estimates.
+
+The control figure of the mutants varies between runs. A mutant whose proof
+of equivalence does not finish in its time counts as a survivor, and the
+proof on the follower's `read_begin` is near that time: an earlier run of
+release 1.0 read 17 of 20 (85%) for that reason, and T14 and T15 read 18 of
+20 (90%), with it set aside. Release 1.1's draw holds the same mutants, and
+in its three runs (E2, T15 and T15's release run) `read_begin` counted as a
+survivor each time, giving 17 of 20 (85%); why its verdict differs between
+the two copies of the same file was not found (runs/bench.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -41,13 +55,16 @@ views of the SRAMs are estimates.
 | Within-frame throughput | at most 1,000 cycles per 1,000 clusters | 1,000 | bench, `test=workload` |
 | Sustained throughput, waits included | reported | 1,300 cycles per 1,000 clusters | bench, `test=workload` |
 | Decision latency | exactly 2,304 cycles | 2,304 in every run | bench, all runs |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% | T14 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 90% (varies, see above) | T14 and T15 sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | T14 sign-off, and `make coverage` in CI |
 | Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | T14 sign-off |
 
 ## Status
 
-Release 1.0 is signed off. One `make signoff` (T14, commit ec59f41) built
+Releases 1.0 and 1.1 are signed off. The last `make signoff` (T15, commit
+fd769b1) built both from an empty folder and signed off both, with every own
+check passing on both databases (runs/eco_peak.rst). For release 1.0 it
+repeated the closing build T14, described here. One `make signoff` (T14, commit ec59f41) built
 the block at full size from RTL to GDS at 941 ps, ECO round included, and
 built the hand-off views, which equalled the committed ones byte for byte.
 The whole `signoff run` gave
@@ -74,8 +91,10 @@ reason from a report, a review or a failing test.
 
 Release 1.0 is commit ec59f41: every layout figure of the table above and
 every figure of the integration notes' sections 4, 7 and 10 comes from its
-build, T14. The commits after it add only the records of that run and
-documents, and no later change may break `make signoff` on ec59f41.
+build, T14. The commits after it add records, documents, one frame of the
+bench case `dense` and release 1.1, and change no input of release 1.0's
+layout stages: T15 rebuilt its databases byte for byte at commit fd769b1. No
+later change may break `make signoff` on ec59f41.
 
 Closed at release 1.0: specification, interface reference, reference model,
 RTL at `LANES` = 8, testbench, constraints for both modes and a flow SDC that
@@ -110,6 +129,61 @@ Open at release 1.0:
   of L clusters costs L + 1 cycles), at 1,300 cycles per 1,000 clusters on the
   workload; the specification's section on throughput gives the reason.
 
+### Release 1.1
+
+Release 1.1 changes one behaviour: a side has a peak only when its strongest
+bin holds at least two votes, so a side whose strongest bin holds one vote
+sets its `no_peak` bit, and without two peaks the decision's `time` and `z`
+are 0 (interface reference, section 9.1). It is made as an ECO on release
+1.0's routed database. Release 1.0's RTL, bench and scripts are unchanged;
+the patches in `eco/` are applied by make to a copy of the sources, and
+`eco/eco_peak.tcl` adds three AND5 and one AO31 a side next to the side's
+`report_no_peak` register, legalizes only them and reroutes only their nets.
+Its sign-off configuration is `signoff/zvt_eco_peak.toml`, with the same
+limits, a `[frozen]` table on release 1.0's database and the ECO's own goals.
+
+Release 1.1's targets are compared with its results in the following table,
+all from run T15 (commit fd769b1), the sign-off of the ECO on release 1.0's
+database that the same `make signoff` built (runs/eco_peak.rst).
+
+| Target | Specification or goal | Result | Run |
+|---|---|---|---|
+| Whole sign-off, both modes at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS zvt_eco_peak: 31 passed`; not applicable: antenna, levels, record | T15 |
+| Core clock, setup at SS, `func` | 941 ps, WNS at least 0 | +10.2 ps (TT +178.8, FF +263.1), as release 1.0 | T15 sign-off |
+| Hold, every mode and corner | no violation | +3.8 ps at the least (FF, both modes); +12.2 ps at SS | T15 sign-off |
+| DRC, LVS, routing | clean, no class beyond a stock block's | DRC 0 markers, LVS and routing PASS (SRAMs as black boxes) | T15 sign-off |
+| Cells added | at most 8 (goal) | 8 | T15 `frozen` |
+| Cells removed, resized, moved | none (goals) | 0, 0, 0 | T15 `frozen` |
+| Nets rerouted | at most 40 (goal) | 40 | T15 `frozen` |
+| Release 1.0 kept | ports, pins, pin order, outline, clock tree, placement | 0 changes to each | T15 `frozen` |
+| Equivalence | final netlist equal to the patched RTL | PASS against the patched RTL and its synthesis (51,547 cells) | T15 sign-off |
+| Static IR drop | at most 3% | 1.06% (7.42 mV) on VDD, 1.10% (7.67 mV) on VSS | T15 sign-off |
+| Power | reported | 84.7 mW at TT on the workload | T15 sign-off |
+| Own checks | utilization, SLVT share, slices, scan, four-state reset | all five pass: 52.9%, 3.28% SLVT of 59,326 cells, slices within 0.054 um, eight chains shift, no unknown output | T15, `make eco-peak-signoff` |
+| Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | T15 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 85% (17 of 20) | T15 sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | T15 sign-off |
+| Views | LEF and pin table equal release 1.0's | LEF and pin table equal; the twelve models equal to `views/eco_peak/` | T15 `rebuilt` |
+
+What changed for the top is given in the integration notes, section 12: the
+meaning of `no_peak`, and the twelve timing models of release 1.1 in
+`views/eco_peak/`. The abstract, the pin table, the outline, the power grid
+and the port timing are release 1.0's.
+
+On T15's build, `signoff run --release` gave `SIGNOFF PASS zvt: 31 passed`
+and `SIGNOFF PASS zvt_eco_peak: 32 passed` (runs/eco_peak.rst, section 4).
+Release 1.1 is commit fd769b1 with the records after it; the ECO's figures
+all come from T15 at that commit.
+
+Open at release 1.1: the items of release 1.0 above, and
+
+- `eco/eco_peak.tcl` repeats steps of `flow/eco.tcl` (extraction, wire
+  removal, guides, routing), which stays as release 1.0 built it.
+- No drawn mutant falls on the changed line; hand-made variants of it were
+  each caught by the bench, in a run outside the repository.
+- Side A's count bits now run 35 to 47 um to the new gates next to the
+  report register, with over 550 ps of setup slack.
+
 The design is one flat level, so its sign-off timing is already flat.
 
 ## Use
@@ -122,10 +196,12 @@ It checks the lock, the design description and the testbench on the RTL, the
 mutants and coverage with `signoff`, runs the RTL assertions from random
 register starts, builds the design through global placement, holds the
 globally placed database to its constraints and floorplan targets, and runs
-`signoff run --early` on it. With an empty `HOME` in a clean clone of commit
-665f0c2 with an empty build folder, `.ci/run` passed in 1,066 s (18 minutes)
-with the machine otherwise idle; earlier runs beside another layout job took
-1,144 s and 1,243 s (runs/closure.rst, section 4). Single stages are `make synth`, `make floorplan`, `make place`,
+`signoff run --early` on it. It also applies release 1.1's patches to a
+copy of the sources and runs the ECO's `lock`, `design` and `bench` checks
+(`make eco-peak-bench`). With an empty `HOME` in a clean clone of commit
+fd769b1 with an empty build folder, `.ci/run` passed in 1,285 s (21 minutes)
+beside the detailed routing of T15; a run of commit 665f0c2 on an otherwise
+idle machine took 1,066 s (18 minutes). Single stages are `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco` and `make final` (to the GDS), and
 `make gplace` stops at global placement; each keeps its database under
 `build/flow/` and is rerun only when the content of its inputs changes.
@@ -138,9 +214,24 @@ included, builds the hand-off views, runs `signoff run` on it in both modes
 at SS, TT and FF, runs the own checks (`make own-checks`: starting
 utilization, SLVT share, sliced register displacement, scan shift through
 every chain and the four-state reset run on the final netlist), and writes
-`build/signoff/summary.txt`. With `SIGNOFF_FLAGS=--record` it renews
-runs/signoff.csv, which the `record` check compares the next run against.
-`make own-checks-faults` shows each own check failing on a bad input.
+`build/signoff/summary.txt`. It then builds and signs off release 1.1 on
+that database (`make eco-peak-signoff`): the ECO script and the finishing
+stage into `build/eco_peak/flow/`, the patched RTL's synthesis, the views,
+`signoff run` of `signoff/zvt_eco_peak.toml` and the own checks on the ECO's
+database (`build/signoff/summary_eco_peak.txt`), and it fails if either
+release fails. With `SIGNOFF_FLAGS=--record` it renews runs/signoff.csv,
+which the `record` check compares the next run against. `make
+own-checks-faults` shows each own check failing on a bad input. The time of
+the whole run depends on the machine: T15 took 204 minutes on this one
+(15 cores, detailed routing on 12 threads for 83 minutes), and one of
+release 1.0 alone from a clean checkout of commit 1d157a8 on another machine
+took 271 minutes, 155 of them in detailed routing on 12 threads.
+
+The ECO's steps also run alone: `make eco-peak-src` (the patched copy),
+`make eco-peak-bench` (its bench, as in CI), `make eco-peak-synth`, `make
+eco-peak` (the ECO and the finishing stage to GDS), `make eco-peak-views`,
+`make eco-peak-views-update` (copies its models into `views/eco_peak/`) and
+`make eco-peak-pictures`.
 
 `make views` builds the hand-off views from the final database into
 `build/views/` (GDS, LEF, a late and an early timing model for each mode and
@@ -170,5 +261,6 @@ Icarus Verilog, KLayout and Python 3.
 | `flow/` | OpenROAD-flow-scripts settings and the block's own Tcl hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `views/` | hand-off views kept with the sources: LEF, timing models, pin table (generated by `make views`) |
+| `views/` | hand-off views kept with the sources: LEF, timing models, pin table (generated by `make views`); release 1.1's models in `views/eco_peak/` |
+| `eco/` | release 1.1: patches of the RTL, model and bench, the ECO script and the ECO's design description |
 | `runs/` | table of runs and the record of each deciding run |
