@@ -199,9 +199,9 @@ globally placed database to its constraints and floorplan targets, and runs
 `signoff run --early` on it. It also applies release 1.1's patches to a
 copy of the sources and runs the ECO's `lock`, `design` and `bench` checks
 (`make eco-peak-bench`). With an empty `HOME` in a clean clone of commit
-fd769b1 with an empty build folder, `.ci/run` passed in 1,285 s (21 minutes)
-beside the detailed routing of T15; a run of commit 665f0c2 on an otherwise
-idle machine took 1,066 s (18 minutes). Single stages are `make synth`, `make floorplan`, `make place`,
+c3491d0 with an empty build folder, `.ci/run` passed in 1,118 s (19 minutes)
+on an otherwise idle machine, and one of commit fd769b1 in 1,285 s (21
+minutes) beside the detailed routing of T15. Single stages are `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco` and `make final` (to the GDS), and
 `make gplace` stops at global placement; each keeps its database under
 `build/flow/` and is rerun only when the content of its inputs changes.
