@@ -267,7 +267,13 @@ The control draws read 18 of 20 for release 1.0 and 17 of 20 for release
 * The random draw of mutants hit no line that the patch changed. Four
   hand-made variants of the changed line (a threshold of 3 and of 6, an AND
   in place of the OR, and the last vote's count in place of the peak's)
-  each failed the bench, on the new ``odd_even`` frames.
+  each failed the bench, on the new ``odd_even`` frames, in runs that were
+  not kept. One of them, a threshold of 1 that keeps a one-vote bin as a
+  peak, is now a fault of the release 1.1 configuration
+  (``tests/faults/one_vote_peak.patch``, built by ``make eco-peak-src``), so
+  that every whole sign-off repeats it. A trial run of that fault alone
+  (``signoff run --only faults``) reported it caught by the bench run
+  ``ring_reset`` (frame 7, decision mismatch).
 * ``eco/eco_peak.tcl`` repeats the extraction, wire removal, guide and
   routing steps of ``flow/eco.tcl``, which stays as release 1.0 built it.
 * The ECO's repair branch (setup or hold missed after the change) did not

@@ -179,8 +179,9 @@ Open at release 1.1: the items of release 1.0 above, and
 
 - `eco/eco_peak.tcl` repeats steps of `flow/eco.tcl` (extraction, wire
   removal, guides, routing), which stays as release 1.0 built it.
-- No drawn mutant falls on the changed line; hand-made variants of it were
-  each caught by the bench, in a run outside the repository.
+- No drawn mutant falls on the changed line. The configuration holds one
+  variant of it as a fault (`tests/faults/one_vote_peak.patch`, a one-vote bin
+  kept as a peak), which the bench must catch in every whole sign-off.
 - Side A's count bits now run 35 to 47 um to the new gates next to the
   report register, with over 550 ps of setup slack.
 
