@@ -327,7 +327,7 @@ OWN_FAULTS     = $(OWN)/fault
 SIGNOFF_OUT   := build/signoff/zvt
 SIGNOFF_FLAGS ?=
 
-.PHONY: check-utilization check-reset-rtl own-checks own-checks-faults signoff
+.PHONY: check-utilization check-reset-rtl own-checks own-checks-faults signoff release-signoff
 
 check-utilization:
 	$(OWN_TCL) scripts/utilization.tcl
@@ -359,6 +359,7 @@ own-checks:
 	$(call own_check,slice_displacement,$(OWN),ZVT_ODB=$(OWN_ODB) $(OWN_TCL) scripts/slice_displacement.tcl); \
 	$(call own_check,scan_shift,$(OWN),ZVT_ODB=$(OWN_ODB) ZVT_OWN_DIR=$(OWN) scripts/scan_shift.sh); \
 	$(call own_check,reset_xcheck,$(OWN),ZVT_ODB=$(OWN_ODB) ZVT_OWN_DIR=$(OWN) scripts/reset_xcheck.sh netlist); \
+	$(if $(OWN_SPARE),$(call own_check,spare_coverage,$(OWN),ZVT_ODB=$(OWN_ODB) $(OWN_TCL) scripts/spare_coverage.tcl);) \
 	exit $$failed
 
 # Each own check must fail on its bad input: a copy of the database with an
@@ -393,11 +394,25 @@ own-checks-faults:
 	exit $$missed
 
 # The whole flow to GDS, the hand-off views, then signoff run and the own
-# checks, outside CI, for release 1.0 and then for the ECO of release 1.1. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# checks, outside CI, for release 1.0, the ECO of release 1.1 and the spare
+# cells of release 1.2. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the figures. The own checks run whatever the verdict, and
 # a non-zero exit of signoff or a failed own check fails the target at the
 # end. Sign-off holds the committed views equal to the built ones.
-signoff: final
+signoff:
+	@release=0; \
+	$(MAKE) --no-print-directory release-signoff || release=1; \
+	eco=0; \
+	$(MAKE) --no-print-directory eco-peak-signoff || eco=1; \
+	spare=0; \
+	$(MAKE) --no-print-directory spare-signoff || spare=1; \
+	echo "signoff: release 1.0 $$([ $$release -eq 0 ] && echo passed || echo failed)," \
+	     "release 1.1 (eco_peak) $$([ $$eco -eq 0 ] && echo passed || echo failed)," \
+	     "release 1.2 (spare) $$([ $$spare -eq 0 ] && echo passed || echo failed)"; \
+	[ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$spare -eq 0 ]
+
+# Release 1.0 alone
+release-signoff: final
 	@mkdir -p build/signoff
 	@rm -f build/signoff/zvt.exit
 	@$(MAKE) --no-print-directory views
@@ -410,14 +425,8 @@ signoff: final
 	verdict="$$(grep -E '^SIGNOFF ' build/signoff/zvt.log | tail -n 1)"; \
 	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(OWN)/own_checks.txt; } \
 	  > build/signoff/summary.txt; \
-	cat build/signoff/summary.txt
-	@release=0; \
-	[ $$(cat build/signoff/zvt.exit) -eq 0 ] && [ "$$(grep -c '^PASS' $(OWN)/own_checks.txt)" -eq 5 ] || release=1; \
-	eco=0; \
-	$(MAKE) --no-print-directory eco-peak-signoff || eco=1; \
-	echo "signoff: release 1.0 $$([ $$release -eq 0 ] && echo passed || echo failed)," \
-	     "release 1.1 (eco_peak) $$([ $$eco -eq 0 ] && echo passed || echo failed)"; \
-	[ $$release -eq 0 ] && [ $$eco -eq 0 ]
+	cat build/signoff/summary.txt; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(OWN)/own_checks.txt)" -eq 5 ]
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -712,3 +721,68 @@ eco-peak-signoff: eco-peak eco-peak-synth
 	  > build/signoff/summary_eco_peak.txt; \
 	cat build/signoff/summary_eco_peak.txt; \
 	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(ECO_PEAK_OWN)/own_checks.txt)" -eq 5 ]
+
+# ------------------------------------------------------------------------------
+# Release 1.2: spare cells in the free sites of release 1.1's layout
+# ------------------------------------------------------------------------------
+
+# The function is release 1.1's. The spare script adds groups of tied-off
+# cells to release 1.1's final database, in a build folder of its own, and the
+# flow's finishing stage takes it to GDS.
+SPARE          := build/spare
+SPARE_FLOW     := $(SPARE)/flow
+SPARE_RESULTS  := $(SPARE_FLOW)/results/asap7/zvt/base
+SPARE_VIEWS    := $(SPARE)/views
+SPARE_OWN      := $(SPARE)/own
+SPARE_CONFIG   := signoff/zvt_spare.toml
+SPARE_OUT      := build/signoff/zvt_spare
+SPARE_INPUTS    = eco/spare.tcl eco/eco_lib.tcl flow/plan.tcl $(RELEASE_RESULTS)/slice_sites.tsv \
+                  $(SDC_FLOW) $(SDC_FUNC)
+
+.PHONY: spare spare-stage spare-views spare-pictures spare-views-update spare-signoff
+
+# The spare stage starts from release 1.1's final stage; its stamp stands for
+# all of release 1.0's and 1.1's inputs
+spare: eco-peak
+	@mkdir -p $(SPARE_FLOW)/stamps $(SPARE_RESULTS)
+	@cp $(ECO_PEAK_FLOW)/stamps/eco_peak_final $(SPARE_FLOW)/stamps/eco_peak
+	@$(MAKE) --no-print-directory spare-stage BUILD=$(SPARE_FLOW)
+
+# Run with BUILD set to the spare flow folder
+spare-stage:
+	$(call run_stage,spare,ECO,eco_peak,$(SPARE_INPUTS),run RUN_SCRIPT=$(CURDIR)/eco/spare.tcl RUN_LOG_NAME_STEM=5_spare ZVT_SLICE_SITES=$(CURDIR)/$(RELEASE_RESULTS)/slice_sites.tsv,5_route.odb,$(DONT_USE_LATE),cp $(ECO_PEAK_RESULTS)/6_final.odb $(RESULTS)/5_eco_start.odb && cp $(ECO_PEAK_RESULTS)/6_final.sdc $(RESULTS)/5_eco_start.sdc &&)
+	$(call run_stage,spare_final,Finishing,spare,$(FINAL_INPUTS),do-finish do-gds,6_final.gds,$(DONT_USE_LATE),)
+
+spare-views: spare
+	@$(MAKE) --no-print-directory views VIEWS=$(SPARE_VIEWS) VIEWS_DB=$(SPARE_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(SPARE_RESULTS)/6_final.gds
+
+# The finished layout with the spare groups highlighted over the whole block
+spare-pictures: spare
+	@ZVT_PICTURE_INSTANCES='spare_*' ZVT_PICTURE_RESOLUTION=0.1 $(MAKE) --no-print-directory pictures-only \
+	  BUILD=$(SPARE_FLOW) PICTURE_STAGES=6_final
+
+# Copies the timing models into views/spare/ for a commit, if sign-off finds
+# them apart from release 1.1's
+spare-views-update:
+	@$(MAKE) --no-print-directory views-update VIEWS=$(SPARE_VIEWS) VIEWS_KEPT="$(notdir $(VIEWS_MODELS))" \
+	  VIEWS_UPDATE_DIR=views/spare
+
+# Sign-off of the spare database and the own checks on it, the spare
+# coverage among them. The floorplan and the scan chains are release 1.0's.
+spare-signoff: spare eco-peak-synth
+	@mkdir -p build/signoff
+	@rm -f build/signoff/zvt_spare.exit
+	@$(MAKE) --no-print-directory spare-views
+	@status=0; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARE_OUT) $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee build/signoff/zvt_spare.log || status=$$?; \
+	echo $$status > build/signoff/zvt_spare.exit
+	-@$(MAKE) --no-print-directory own-checks OWN=$(SPARE_OWN) ZVT_ODB=$(SPARE_RESULTS)/6_final.odb \
+	  ZVT_FLOORPLAN_ODB=$(RELEASE_RESULTS)/2_floorplan.odb OWN_SPARE=1
+	@status=$$(cat build/signoff/zvt_spare.exit); \
+	verdict="$$(grep -E '^SIGNOFF ' build/signoff/zvt_spare.log | tail -n 1)"; \
+	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(SPARE_OWN)/own_checks.txt; } \
+	  > build/signoff/summary_spare.txt; \
+	cat build/signoff/summary_spare.txt; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(SPARE_OWN)/own_checks.txt)" -eq 6 ]

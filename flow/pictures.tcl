@@ -59,5 +59,9 @@ if {[info exists ::env(ZVT_PICTURE_INSTANCES)]} {
   set margin 8.0
   set zoom [list [expr {[lindex $bounds 0] - $margin}] [expr {[lindex $bounds 1] - $margin}] \
                  [expr {[lindex $bounds 2] + $margin}] [expr {[lindex $bounds 3] + $margin}]]
-  save_image -area $zoom -resolution 0.02 [file join [pwd] ${prefix}_instances.png]
+  set zoom_resolution 0.02
+  if {[info exists ::env(ZVT_PICTURE_RESOLUTION)]} {
+    set zoom_resolution $::env(ZVT_PICTURE_RESOLUTION)
+  }
+  save_image -area $zoom -resolution $zoom_resolution [file join [pwd] ${prefix}_instances.png]
 }
