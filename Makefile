@@ -299,7 +299,7 @@ ci: cases bench eco-peak-bench mutants coverage startup-random startup-random-fa
 # Own checks on a flow database (ZVT_ODB, default the placed one)
 # ------------------------------------------------------------------------------
 
-.PHONY: check-slvt check-slices check-scan check-reset
+.PHONY: check-slvt check-slices check-scan check-reset check-spare
 
 check-slvt:
 	openroad -no_splash -threads 4 -exit scripts/slvt_share.tcl
@@ -313,17 +313,23 @@ check-scan:
 check-reset:
 	scripts/reset_xcheck.sh
 
+# Release 1.2's database unless ZVT_ODB names another
+check-spare:
+	$(OWN_TCL) scripts/spare_coverage.tcl
+
 # ------------------------------------------------------------------------------
 # Own checks on the final database, and sign-off
 # ------------------------------------------------------------------------------
 
 # The own checks judge ZVT_ODB, the final database unless one is given, and
 # starting utilization on the floorplan. Work, logs and results go to OWN.
+# OWN_SPARE=1 adds the spare coverage check, for release 1.2's database.
 OWN           ?= build/own
 OWN_ODB        = $(or $(ZVT_ODB),$(RESULTS)/6_final.odb)
 OWN_FLOORPLAN  = $(or $(ZVT_FLOORPLAN_ODB),$(RESULTS)/2_floorplan.odb)
 OWN_TCL        = openroad -no_splash -threads 4 -exit
 OWN_FAULTS     = $(OWN)/fault
+OWN_SPARE_ODB  = $(or $(ZVT_SPARE_ODB),build/spare/flow/results/asap7/zvt/base/6_final.odb)
 SIGNOFF_OUT   := build/signoff/zvt
 SIGNOFF_FLAGS ?=
 
@@ -364,7 +370,9 @@ own-checks:
 
 # Each own check must fail on its bad input: a copy of the database with an
 # SLVT excess, one sliced register 3 um off its site, one scan input open and
-# the cl_ready register's input open, and a floorplan with a narrower core.
+# the cl_ready register's input open, a floorplan with a narrower core, and a
+# copy of release 1.2's database less the spare group that alone covers the
+# most cells.
 # $(1) item, $(2) failure that must be reported
 define own_fault
 	if grep -q -E '$(2)' $(OWN_FAULTS)/$(1).log; then \
@@ -379,18 +387,21 @@ own-checks-faults:
 	@rm -f $(OWN_FAULTS)/own_checks.txt
 	ZVT_ODB=$(OWN_ODB) ZVT_FAULT_ODB=$(OWN_FAULTS)/faulted.odb $(OWN_TCL) tests/faults/own_checks.tcl
 	ZVT_ODB=$(OWN_FLOORPLAN) ZVT_FAULT_ODB=$(OWN_FAULTS)/2_floorplan.odb $(OWN_TCL) tests/faults/narrow_core.tcl
+	ZVT_ODB=$(OWN_SPARE_ODB) ZVT_FAULT_ODB=$(OWN_FAULTS)/spare_group.odb $(OWN_TCL) tests/faults/spare_group.tcl
 	@failed=0; \
 	$(call own_check,utilization,$(OWN_FAULTS),ZVT_FLOORPLAN_ODB=$(OWN_FAULTS)/2_floorplan.odb $(OWN_TCL) scripts/utilization.tcl); \
 	$(call own_check,slvt_share,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb $(OWN_TCL) scripts/slvt_share.tcl); \
 	$(call own_check,slice_displacement,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb $(OWN_TCL) scripts/slice_displacement.tcl); \
 	$(call own_check,scan_shift,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb ZVT_OWN_DIR=$(OWN_FAULTS) scripts/scan_shift.sh); \
 	$(call own_check,reset_xcheck,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb ZVT_OWN_DIR=$(OWN_FAULTS) scripts/reset_xcheck.sh netlist); \
+	$(call own_check,spare_coverage,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/spare_group.odb $(OWN_TCL) scripts/spare_coverage.tcl); \
 	missed=0; \
 	$(call own_fault,utilization,^FAIL +utilization); \
 	$(call own_fault,slvt_share,^FAIL +slvt_share); \
 	$(call own_fault,slice_displacement,^FAIL +slice_displacement .* 1 beyond); \
 	$(call own_fault,scan_shift,^FAIL +scan_shift +7 of 8 chains); \
 	$(call own_fault,reset_xcheck,^FAIL +xcheck_cl_ready); \
+	$(call own_fault,spare_coverage,^FAIL +spare_coverage +coverage: [1-9][0-9]* of [0-9]+ cells beyond 20.0 um); \
 	exit $$missed
 
 # The whole flow to GDS, the hand-off views, then signoff run and the own

@@ -117,3 +117,11 @@ built     = "build/spare/views/zvt_*.lib"
 [[rebuilt]]
 committed = "views/zvt_pins.tsv"
 built     = "build/spare/views/zvt_pins.tsv"
+
+# Own checks
+[[fault]]
+name    = "spare_group_removed"
+build   = "env ZVT_ODB=build/spare/flow/results/asap7/zvt/base/6_final.odb ZVT_FAULT_ODB=build/spare/flow/results/asap7/zvt/base/6_final.odb openroad -exit -no_init tests/faults/spare_group.tcl"
+command = "make check-spare"
+says    = "FAIL  spare_coverage  coverage:"
+needs   = ["build/spare/flow/results/asap7/zvt/base/6_final.odb", "build/flow/results/asap7/zvt/base/slice_sites.tsv"]
