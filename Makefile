@@ -422,22 +422,29 @@ signoff:
 	     "release 1.2 (spare) $$([ $$spare -eq 0 ] && echo passed || echo failed)"; \
 	[ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$spare -eq 0 ]
 
+# Views, sign-off and own checks of one release. $(1) name of its logs, $(2)
+# configuration, $(3) sign-off folder, $(4) views target, $(5) own check
+# folder, $(6) database, $(7) own check options, $(8) own checks to pass.
+define release_signoff
+	@mkdir -p build/signoff
+	@rm -f build/signoff/$(1).exit
+	@$(MAKE) --no-print-directory $(4)
+	@status=0; \
+	signoff run $(2) -j $(SIGNOFF_JOBS) --out $(3) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$(1).log \
+	  || status=$$?; \
+	echo $$status > build/signoff/$(1).exit
+	-@$(MAKE) --no-print-directory own-checks OWN=$(5) ZVT_ODB=$(6) $(7)
+	@status=$$(cat build/signoff/$(1).exit); \
+	verdict="$$(grep -E '^SIGNOFF ' build/signoff/$(1).log | tail -n 1)"; \
+	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(5)/own_checks.txt; } \
+	  > build/signoff/summary_$(1).txt; \
+	cat build/signoff/summary_$(1).txt; \
+	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(5)/own_checks.txt)" -eq $(8) ]
+endef
+
 # Release 1.0 alone
 release-signoff: final
-	@mkdir -p build/signoff
-	@rm -f build/signoff/zvt.exit
-	@$(MAKE) --no-print-directory views
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/zvt.log \
-	  || status=$$?; \
-	echo $$status > build/signoff/zvt.exit
-	-@$(MAKE) --no-print-directory own-checks ZVT_ODB=$(RESULTS)/6_final.odb
-	@status=$$(cat build/signoff/zvt.exit); \
-	verdict="$$(grep -E '^SIGNOFF ' build/signoff/zvt.log | tail -n 1)"; \
-	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(OWN)/own_checks.txt; } \
-	  > build/signoff/summary.txt; \
-	cat build/signoff/summary.txt; \
-	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(OWN)/own_checks.txt)" -eq 5 ]
+	$(call release_signoff,zvt,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),views,$(OWN),$(RESULTS)/6_final.odb,,5)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -717,21 +724,7 @@ eco-peak-views-update:
 # Sign-off of the ECO's database and the own checks on it. The floorplan and
 # the scan chains are release 1.0's.
 eco-peak-signoff: eco-peak eco-peak-synth
-	@mkdir -p build/signoff
-	@rm -f build/signoff/zvt_eco_peak.exit
-	@$(MAKE) --no-print-directory eco-peak-views
-	@status=0; \
-	signoff run $(ECO_PEAK_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_PEAK_OUT) $(SIGNOFF_FLAGS) 2>&1 \
-	  | tee build/signoff/zvt_eco_peak.log || status=$$?; \
-	echo $$status > build/signoff/zvt_eco_peak.exit
-	-@$(MAKE) --no-print-directory own-checks OWN=$(ECO_PEAK_OWN) ZVT_ODB=$(ECO_PEAK_RESULTS)/6_final.odb \
-	  ZVT_FLOORPLAN_ODB=$(RELEASE_RESULTS)/2_floorplan.odb
-	@status=$$(cat build/signoff/zvt_eco_peak.exit); \
-	verdict="$$(grep -E '^SIGNOFF ' build/signoff/zvt_eco_peak.log | tail -n 1)"; \
-	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(ECO_PEAK_OWN)/own_checks.txt; } \
-	  > build/signoff/summary_eco_peak.txt; \
-	cat build/signoff/summary_eco_peak.txt; \
-	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(ECO_PEAK_OWN)/own_checks.txt)" -eq 5 ]
+	$(call release_signoff,eco_peak,$(ECO_PEAK_CONFIG),$(ECO_PEAK_OUT),eco-peak-views,$(ECO_PEAK_OWN),$(ECO_PEAK_RESULTS)/6_final.odb,ZVT_FLOORPLAN_ODB=$(RELEASE_RESULTS)/2_floorplan.odb,5)
 
 # ------------------------------------------------------------------------------
 # Release 1.2: spare cells in the free sites of release 1.1's layout
@@ -782,18 +775,4 @@ spare-views-update:
 # Sign-off of the spare database and the own checks on it, the spare
 # coverage among them. The floorplan and the scan chains are release 1.0's.
 spare-signoff: spare eco-peak-synth
-	@mkdir -p build/signoff
-	@rm -f build/signoff/zvt_spare.exit
-	@$(MAKE) --no-print-directory spare-views
-	@status=0; \
-	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARE_OUT) $(SIGNOFF_FLAGS) 2>&1 \
-	  | tee build/signoff/zvt_spare.log || status=$$?; \
-	echo $$status > build/signoff/zvt_spare.exit
-	-@$(MAKE) --no-print-directory own-checks OWN=$(SPARE_OWN) ZVT_ODB=$(SPARE_RESULTS)/6_final.odb \
-	  ZVT_FLOORPLAN_ODB=$(RELEASE_RESULTS)/2_floorplan.odb OWN_SPARE=1
-	@status=$$(cat build/signoff/zvt_spare.exit); \
-	verdict="$$(grep -E '^SIGNOFF ' build/signoff/zvt_spare.log | tail -n 1)"; \
-	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(SPARE_OWN)/own_checks.txt; } \
-	  > build/signoff/summary_spare.txt; \
-	cat build/signoff/summary_spare.txt; \
-	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(SPARE_OWN)/own_checks.txt)" -eq 6 ]
+	$(call release_signoff,spare,$(SPARE_CONFIG),$(SPARE_OUT),spare-views,$(SPARE_OWN),$(SPARE_RESULTS)/6_final.odb,ZVT_FLOORPLAN_ODB=$(RELEASE_RESULTS)/2_floorplan.odb OWN_SPARE=1,6)
