@@ -399,16 +399,23 @@ foreach group $groups g [lsearch -all $groups *] {
 # ------------------------------------------------------------------------------
 
 set spares [::zvt::eco::changed $before]
+set spare_rows [dict create]
+foreach spare $spares {
+  set box [$spare getBBox]
+  dict lappend spare_rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![::zvt::eco::is_filler $inst]} {
     continue
   }
   set box [$inst getBBox]
-  foreach spare $spares {
-    set spare_box [$spare getBBox]
-    if {[$box xMax] > [$spare_box xMin] && [$box xMin] < [$spare_box xMax] &&
-        [$box yMin] == [$spare_box yMin]} {
+  if {![dict exists $spare_rows [$box yMin]]} {
+    continue
+  }
+  foreach interval [dict get $spare_rows [$box yMin]] {
+    lassign $interval x_low x_high
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high} {
       odb::dbInst_destroy $inst
       incr removed
       break
