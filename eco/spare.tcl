@@ -49,8 +49,9 @@ set reach_um    20.0
 set max_groups  120
 # Keep-out around each macro, as the floorplan's halo
 set halo_um     2.0
-# A group's cells stay within this distance of its point
-set spread_um   6.0
+# A group's cells stay within the first of these distances of its point that
+# holds them all, in um
+set spreads_um  {6.0 8.0 10.0}
 
 set slice_sites $::env(ZVT_SLICE_SITES)
 
@@ -180,8 +181,8 @@ proc fit_in_row {y width x_want} {
 
 # Nearest free place for a cell of the given width to the point, searched in
 # the rows within the spread: {x y} or empty
-proc nearest_place {width x_want y_want} {
-  global rows row_height units spread_um
+proc nearest_place {width x_want y_want spread_um} {
+  global rows row_height units
   set reach [expr {round($spread_um * $units)}]
   set best  {}
   set cost  {}
@@ -207,6 +208,7 @@ proc nearest_place {width x_want y_want} {
 # Cells of group number g around the point, widest first; returns the group's
 # centre {x y}, or empty if the spread has no room for all of them
 proc place_group {g x_want y_want} {
+  global spreads_um
   global spare_mix tie_master tie_pin row_of_y taken
   set cells [list [list tie $tie_master]]
   foreach {kind master count} $spare_mix {
@@ -218,18 +220,26 @@ proc place_group {g x_want y_want} {
   set cells [lsort -decreasing -integer -index 2 \
                [lmap cell $cells {list {*}$cell [[$db findMaster [lindex $cell 1]] getWidth]}]]
 
-  set saved  $taken
-  set places {}
-  foreach cell $cells {
-    lassign $cell kind master width
-    set place [nearest_place $width $x_want $y_want]
-    if {$place eq ""} {
-      set taken $saved
-      return {}
+  set saved $taken
+  foreach spread_um $spreads_um {
+    set places {}
+    foreach cell $cells {
+      lassign $cell kind master width
+      set place [nearest_place $width $x_want $y_want $spread_um]
+      if {$place eq ""} {
+        break
+      }
+      lassign $place x y
+      take_row $y $x [expr {$x + $width}]
+      lappend places [list $kind $master $x $y]
     }
-    lassign $place x y
-    take_row $y $x [expr {$x + $width}]
-    lappend places [list $kind $master $x $y]
+    if {[llength $places] == [llength $cells]} {
+      break
+    }
+    set taken $saved
+  }
+  if {[llength $places] < [llength $cells]} {
+    return {}
   }
 
   set prefix [format spare_g%02d $g]
@@ -325,6 +335,7 @@ for {set y [expr {$core_ly + $half}]} {$y < $core_uy} {set y [expr {$y + $lattic
 set before  [::zvt::eco::snapshot]
 set groups  {}
 set skipped 0
+set crowded 0
 foreach point $points {
   lassign $point x y kind
   if {[in_macro $x $y]} {
@@ -333,11 +344,13 @@ foreach point $points {
   }
   set centre [place_group [llength $groups] [expr {round($x * $units)}] [expr {round($y * $units)}]]
   if {$centre eq ""} {
-    ::zvt::eco::fail "no room for a group within $spread_um um of ($x, $y)"
+    ::zvt::eco::say "no room for a group within [lindex $spreads_um end] um of ($x, $y), point left out"
+    incr crowded
+    continue
   }
   lappend groups [list {*}$centre $kind]
 }
-::zvt::eco::say "[llength $groups] groups on the lattice, $skipped points inside macro halos"
+::zvt::eco::say "[llength $groups] groups on the lattice, $skipped points inside macro halos, $crowded without room"
 
 # Centres of the standard cells of the release
 set centres {}
@@ -381,7 +394,7 @@ while 1 {
   }
   set centre [place_group [llength $groups] $x $y]
   if {$centre eq ""} {
-    ::zvt::eco::fail "no room for a group within $spread_um um of the cell at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    ::zvt::eco::fail "no room for a group within [lindex $spreads_um end] um of the cell at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
   }
   lappend groups [list {*}$centre reach]
   ::zvt::eco::say [format "group %d added for a cell %.1f um from the nearest group" [expr {[llength $groups] - 1}] $distance]
