@@ -148,6 +148,20 @@ proc ::zvt::eco::keep_guides {} {
   }
 }
 
+# Last lines of the stage's log, where the router prints what stopped it
+proc ::zvt::eco::read_log_tail {} {
+  variable name
+  flush stdout
+  set path [file join $::env(LOG_DIR) 5_$name.log]
+  if {![file exists $path]} {
+    return ""
+  }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  return [join [lrange $lines end-200 end] \n]
+}
+
 proc ::zvt::eco::detailed {} {
   variable name
   variable route_tries
@@ -167,7 +181,9 @@ proc ::zvt::eco::detailed {} {
     # A pin without access (DRT-1231): its net loses its wires, and routing
     # starts again
     say "detailed routing stopped at try $try: $message"
-    if {![regexp {No access point for (.+)/([^/ ]+) \(} $message -> inst_name pin_name]} {
+    set log [read_log_tail]
+    if {![regexp {No access point for (\S+)/([^/ ]+) \(} "$message\n$log" -> inst_name pin_name] &&
+        ![regexp {Pin (\S+)/([^/ ]+) does not have access point} "$message\n$log" -> inst_name pin_name]} {
       fail "detailed routing failed: $message"
     }
     set inst [[ord::get_db_block] findInst $inst_name]

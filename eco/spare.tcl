@@ -455,6 +455,8 @@ dict for {master count} $counts {
   puts [format "spare cells %-24s %4d" $master $count]
 }
 
+orfs_write_db $::env(RESULTS_DIR)/5_spare_placed.odb
+
 # ------------------------------------------------------------------------------
 # Tie nets routed, every other wire kept
 # ------------------------------------------------------------------------------
