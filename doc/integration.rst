@@ -477,3 +477,97 @@ the same worst paths and slacks as release 1.0 in both modes at SS, TT and
 FF, the same power on the workload and the same static drop (run T15,
 runs/eco_peak.rst).
 
+13 Release 1.2
+==============
+
+Release 1.2 adds spare cells to the routed database of release 1.1, so that a
+later change of logic can be made in the metal layers alone. The function,
+ports, pins and latency are release 1.1's, and the placement and clock tree of
+every existing cell are unchanged. The mix, number and spacing of the spares
+are derived in the Yambio-ZVT block specification, section 7.5.
+
+Release 1.2 is not yet built or signed off. Its script places the groups, but
+their tie nets do not yet route with every existing wire kept (runs/spare.rst),
+so no database, view or figure of release 1.2 exists. The top integrates
+release 1.1 until then. This section gives what the top can rely on once
+release 1.2 is signed off.
+
+13.1 Spare groups
+-----------------
+
+The spares sit in groups spread over the core, in sites that filler and decap
+cells held. Every standard cell of release 1.1 lies within 20 um of a group
+that holds every kind. The groups are denser in the north band, the follower
+channel and the back end, where the control logic sits, and few lie in the SRAM
+stacks and their channels. No group lies in the 2 um halo of a macro or on the
+site of a sliced register. The spare script lists each group with its number
+and centre in the log of its stage (``build/spare/flow/spare.log``), and ``make
+spare-pictures`` draws the final layout with the groups marked.
+
+The cells of group NN are listed in the following table. Every input listed is
+on the group's tie net ``spare_gNN_tie_lo``, which the tie cell drives.
+
+====================================== ====================== ================== ============
+Instances                              Cell                   Inputs tied low    Output
+====================================== ====================== ================== ============
+``spare_gNN_nand20``,                  NAND2x1_ASAP7_75t_L    A, B               Y, open
+``spare_gNN_nand21``
+``spare_gNN_nor20``,                   NOR2x1_ASAP7_75t_L     A, B               Y, open
+``spare_gNN_nor21``
+``spare_gNN_inv0``, ``spare_gNN_inv1`` INVx1_ASAP7_75t_L      A                  Y, open
+``spare_gNN_aoi210``                   AOI21x1_ASAP7_75t_L    A1, A2, B          Y, open
+``spare_gNN_oai210``                   OAI21x1_ASAP7_75t_L    A1, A2, B          Y, open
+``spare_gNN_ao210``                    AO21x1_ASAP7_75t_L     A1, A2, B          Y, open
+``spare_gNN_xor20``                    XOR2x2_ASAP7_75t_L     A, B               Y, open
+``spare_gNN_xnor20``                   XNOR2x2_ASAP7_75t_L    A, B               Y, open
+``spare_gNN_buf0``                     BUFx2_ASAP7_75t_L      A                  Y, open
+``spare_gNN_flop0``,                   SDFHx1_ASAP7_75t_L     D, SI, SE, CLK     QN, open
+``spare_gNN_flop1``
+``spare_gNN_tie``                      TIELOx1_ASAP7_75t_L                       L, tie net
+====================================== ====================== ================== ============
+
+13.2 Metal-only changes
+-----------------------
+
+A later change uses a spare from a group near the logic it joins, on a path
+with about 55 ps or more of setup slack (Yambio-ZVT block specification,
+section 7.5). The inputs that it uses are cut from the tie net by removing
+their tie wiring on M1, V1 and M2 and are joined to the new signals in metal,
+and its output is routed to the loads. Inputs that the change does not use
+stay tied, and the base layers (the cells and the fill) stay as placed. The
+change has a sign-off configuration of its own. Its ``[frozen]`` table starts
+from release 1.2's final database, keeps ``base_layers`` and names the spares
+that the change uses in its ``except`` list.
+
+A spare flip-flop also needs a clock. Its CLK is cut from the tie net and joined
+to the nearest leaf net of the ``clk`` tree (a net driven by a clock tree
+buffer, neither the clock root nor an SRAM's own clock buffer). This adds one
+sink to that leaf, about 0.6 fF of pin plus its wire. The leaf buffer is not
+resized and the tree is not rebuilt, so the other sinks of that leaf arrive a
+picosecond or two later and the rest of the tree is unchanged. The change's own
+sign-off judges the clocks, the skew and the slack again.
+
+For test, a spare flip-flop can be stitched in metal into a chain of its
+clock, with SI from the QN of the flop before it, its QN to the SI of the flop
+after it, and SE on ``scan_en``. That chain then grows by one and its inversion
+parity flips (section 8), which the test program must follow. A spare
+flip-flop that is left out of the chains is not tested by scan, and the record
+of the change says so.
+
+13.3 Views, timing and power
+----------------------------
+
+``make spare-views`` will build all views of release 1.2 into
+``build/spare/views`` from the spare database
+(``build/spare/flow/results/asap7/zvt/base/6_final.odb``): the GDS, the LEF,
+the twelve timing models, the netlist, the SPEF, the SDC and the pin table.
+Sign-off holds the LEF and the pin table equal to release 1.0's in
+``views/``, because no pin moves and the outline and power grid are
+unchanged, and the timing models equal to release 1.1's in
+``views/eco_peak/`` within its bounds. Models that differ more would be
+copied into ``views/spare/`` by ``make spare-views-update``.
+
+The spares add no timed path, because every input is tied and every output is
+open, and only the tie nets are routed. Their leakage and the coupling of the
+tie wiring are the only changes expected in timing and power, and both are to
+be measured by the sign-off of release 1.2.

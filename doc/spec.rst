@@ -569,6 +569,101 @@ repair buffers around them. Every sliced register must stay within 2 um of its
 scripted site after routing. The probe register is duplicated for each group of
 four lanes if repair would otherwise pull it off its slice.
 
+7.5 Spare cells
+---------------
+
+Release 1.2 adds groups of spare cells to the routed database of release 1.1,
+so that a later change of logic can be made in the metal layers alone. The
+function is release 1.1's, and the placement, clock tree and timing of
+releases 1.0 and 1.1 stay as they are.
+
+The late changes that this block is likely to need are small. A term may be
+added to a condition, as release 1.1 did in the histogram report, or in the
+claim and walk control of the follower, the search compare, the release counter
+or the ring and configuration registers. A polarity or a select may change, a
+counter or comparator may need a bit, and a control bit may have to be held or
+delayed one cycle. Each group therefore holds the cells of the following table.
+All are LVT cells that the flow already allows, so its don't-use list stands.
+The fourth column gives the count of each cell in the synthesized netlist of
+release 1.0, where AO21 is the most used complex gate. For the flip-flop it
+gives all flip-flops of synthesis, which are mapped to DFFHQNx1 and then
+swapped for SDFH scan flip-flops.
+
+======= ======================= ========= ============= ==============================================
+Kind    Cell                    Per group Release 1.0   Change served
+======= ======================= ========= ============= ==============================================
+nand2   NAND2x1_ASAP7_75t_L             2         3,723 a term added to a condition (AND, with an
+                                                        inverter)
+nor2    NOR2x1_ASAP7_75t_L              2         2,777 a term added to a condition (OR)
+inv     INVx1_ASAP7_75t_L               2         6,084 a polarity changed, or with a NAND2 or NOR2 an
+                                                        AND or OR
+aoi21   AOI21x1_ASAP7_75t_L             1         1,022 a qualifier added to an AND-OR condition in
+                                                        one cell
+oai21   OAI21x1_ASAP7_75t_L             1           866 a qualifier added to an OR-AND condition in
+                                                        one cell
+ao21    AO21x1_ASAP7_75t_L              1         3,964 a term added without inversion (a hold term
+                                                        at the input of a control register)
+xor2    XOR2x2_ASAP7_75t_L              1           733 a bit of a counter or comparator (search
+                                                        compare, release counter), a polarity made
+                                                        selectable
+xnor2   XNOR2x2_ASAP7_75t_L             1         2,266 as for xor2, inverted
+buf     BUFx2_ASAP7_75t_L               1         3,228 a repeater on a rerouted wire, or a hold delay
+flop    SDFHx1_ASAP7_75t_L              2        10,806 a control bit held or delayed one cycle
+tie     TIELOx1_ASAP7_75t_L             1               the tie-off of every input of the group
+======= ======================= ========= ============= ==============================================
+
+A group is 14 spare cells and the tie cell, 15 cells in 7.13 um of row
+(1.92 um²). The tie cell drives every input of the group's spares, 32 pins, on
+the net ``spare_gNN_tie_lo``, and the outputs are left open. The flip-flops
+have D, SI, SE and CLK tied low. They are therefore in no scan chain and off the
+clock tree, which is release 1.1's. They are scan flip-flops so that a change
+can stitch one into a chain of its clock (section 9). No spare is SLVT, so the
+SLVT share of the block falls slightly.
+
+Each spare is named ``spare_gNN_`` followed by its kind and its index in the
+group, with NN the group number from 00 (``spare_g07_nand20`` and
+``spare_g07_nand21`` are the two NAND2 of group 7). The tie cell is
+``spare_gNN_tie``. Every name starts with ``spare_``, so that a later change can
+name the spares it uses in the ``[frozen]`` table of its sign-off
+configuration.
+
+The distance to the nearest group sets what a spare costs in delay. Every
+standard cell of release 1.1 must lie within 20 um of a group that holds every
+kind, measured in a straight line from the cell centre to the centre of the
+bounding box of the group's cells. A straight 20 um is at most 28 um of
+Manhattan wire. With the platform's estimate for signal wires, 0.173 fF/um and
+32 Ω/um, 28 um adds 4.9 fF and 0.9 kΩ. An x1 NAND2 in LVT at SS slows by about
+5.1 ps per fF, which gives 25 ps at the driver and about 2 ps in the wire. A
+change that goes to a spare and back therefore costs about 55 ps, about 6% of
+the 941 ps period. Spares serve paths with that much slack. The follower hop
+loop (section 5.1) has none and takes no spare.
+
+The spare script (``eco/spare.tcl``) finds the free sites by query and places
+the groups on a square lattice of 26 um pitch over the core, the first point
+half a pitch in from the south-west corner of the core. No point is then
+farther than 26/√2 = 18.4 um from a lattice point. The control regions of
+section 7.2 (the north band above the SRAM row, the follower channel and the
+back end), which hold the logic of the likely changes, also get the centre of
+each lattice square. This doubles the groups per area there and cuts that
+distance to 13 um. Lattice points inside a macro or its 2 um halo are dropped,
+so the SRAM stacks and their channels get few groups. The cells of a group are
+placed widest first at the free site nearest the point, within 6 um. A free
+site is one held by a filler or decap cell, outside the 2 um halo of every
+macro and off the scripted site of every sliced register (section 7.4). Groups
+are then added one at a time at the standard cell farthest from every group,
+until every cell is within 20 um of one.
+
+Only the fillers under the new cells are removed, and only the new cells are
+legalized, with every other cell locked. The gaps are then filled again, and
+only the tie nets are routed, with every existing wire kept. The block is not
+synthesized again, no existing cell is placed again, the clock tree is not
+rebuilt and no existing path is repaired.
+
+The spares are sized to about 1% to 2% of the placed cells. Release 1.1 has
+59,326 placed cells, which gives 590 to 1,190 spare cells, or about 40 to 80
+groups. On release 1.1 the script places 49 groups, 735 cells or 1.24% of the
+placed cells (run S2, runs/spare.rst).
+
 8 Power grid and IR drop
 ========================
 
@@ -734,6 +829,21 @@ and placement in its ``[frozen]`` table, and holds the ECO to its own goals on
 the cells added, removed, resized and moved and the nets rerouted. CI also
 applies the ECO's patches and runs its ``lock``, ``design`` and ``bench``
 checks, and ``make signoff`` signs off release 1.0 and then release 1.1.
+
+Release 1.2 is signed off with ``signoff/zvt_spare.toml`` under the same
+limits, in both modes, against release 1.1's patched RTL, bench and
+synthesis. Its ``[frozen]`` table starts from release 1.1's final database and
+keeps its ports, pins, pin order, outline, clock tree and placement. Its goals
+allow exactly the spare and tie cells to be added and only their tie nets to be
+rerouted, with no cell removed, resized or moved. Besides the five project
+checks of ``make own-checks``, ``scripts/spare_coverage.tcl`` runs on this
+database. It requires every standard cell to lie within 20 um of a complete
+group (section 7.5), every spare input to be on its group's tie net and every
+spare output to be open, and no spare to be in a scan chain, on the clock tree,
+in a macro halo or on a sliced register's site. ``make own-checks-faults``
+shows it failing on a database with one group removed. ``make signoff`` signs
+off release 1.2 after release 1.1. No run has reached that sign-off yet,
+because the tie nets do not yet route (runs/spare.rst).
 
 This specification was written before the RTL. Figures from runs are recorded in
 ``runs/``, and those entered here name their run.

@@ -56,6 +56,16 @@ T15   8         sign-off     +10.2    0         +3.8         0          0     13
                 both                                                                     1.1)
                 releases
                 PASS)
+S1    8         spare stage  --       --        --           --         510   13,899     51,228
+                (stopped in                                             (first                   + 735
+                routing)                                                pass)
+T16   8         sign-off     +10.2    0         +3.8         0          0     13,899     51,228
+                (releases                       (FF)                                     (+ 8 in
+                1.0, 1.1                                                                 1.1)
+                PASS)
+S2    8         spare stage  --       --        --           --         268   13,899     51,228
+                (routing                                                                         + 735
+                failed)
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
 Area is the synthesized cell area and cells the synthesized cells that were
@@ -87,6 +97,12 @@ whose layout is release 1.0's with eight cells added; area and cells are
 those of release 1.0's synthesis, since the ECO does not resynthesize the
 block. In the ECO's own sign-off, hold is the worst of both modes at every
 corner, as for T14.
+
+S1 and S2 are the trials of release 1.2's spare stage, on release 1.0's
+routed database and on release 1.1's final one, and T16 is a rebuild of
+releases 1.0 and 1.1 from an empty folder on a slower machine
+(runs/spare.rst). The DRC column of S1 and S2 gives the detailed router's
+violations on the tie nets, and neither reached sign-off.
 
 The testbench figures, the mutant counts and coverage are recorded in
 runs/bench.rst.
