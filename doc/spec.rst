@@ -841,7 +841,7 @@ database. It requires every standard cell to lie within 20 um of a complete
 group (section 7.5), every spare input to be on its group's tie net and every
 spare output to be open, and no spare to be in a scan chain, on the clock tree,
 in a macro halo or on a sliced register's site. ``make own-checks-faults``
-shows it failing on a database with one group removed. ``make signoff`` signs
+shows it failing on a copy of that database with one group removed. ``make signoff`` signs
 off release 1.2 after release 1.1. No run has reached that sign-off yet,
 because the tie nets do not yet route (runs/spare.rst).
 

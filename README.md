@@ -208,9 +208,10 @@ Ready for it and committed: the sign-off configuration
 `[frozen]` on release 1.1's database; its goals are still 0 and must be set
 from the script's figures), the own check `scripts/spare_coverage.tcl`
 (reach, ties, open outputs, no spare in a chain or on the clock tree, no
-spare in a halo or on a slice site), which fails on a copy with one group
-removed in `make own-checks-faults` and in a fault of the configuration, and
-the make targets `spare`, `spare-views`, `spare-pictures`,
+spare in a halo or on a slice site), which failed as it must on a copy of a
+placed prototype with one group removed, in a trial of the configuration's
+fault (`make own-checks-faults` holds the same fault but needs release 1.2's
+database, so it was not run), and the make targets `spare`, `spare-views`, `spare-pictures`,
 `spare-views-update` and `spare-signoff`.
 
 On a slower machine, run T16 built releases 1.0 and 1.1 again from an empty
