@@ -387,7 +387,8 @@ own-checks-faults:
 	@rm -f $(OWN_FAULTS)/own_checks.txt
 	ZVT_ODB=$(OWN_ODB) ZVT_FAULT_ODB=$(OWN_FAULTS)/faulted.odb $(OWN_TCL) tests/faults/own_checks.tcl
 	ZVT_ODB=$(OWN_FLOORPLAN) ZVT_FAULT_ODB=$(OWN_FAULTS)/2_floorplan.odb $(OWN_TCL) tests/faults/narrow_core.tcl
-	ZVT_ODB=$(OWN_SPARE_ODB) ZVT_FAULT_ODB=$(OWN_FAULTS)/spare_group.odb $(OWN_TCL) tests/faults/spare_group.tcl
+	-rm -f $(OWN_FAULTS)/spare_group.odb
+	-ZVT_ODB=$(OWN_SPARE_ODB) ZVT_FAULT_ODB=$(OWN_FAULTS)/spare_group.odb $(OWN_TCL) tests/faults/spare_group.tcl
 	@failed=0; \
 	$(call own_check,utilization,$(OWN_FAULTS),ZVT_FLOORPLAN_ODB=$(OWN_FAULTS)/2_floorplan.odb $(OWN_TCL) scripts/utilization.tcl); \
 	$(call own_check,slvt_share,$(OWN_FAULTS),ZVT_ODB=$(OWN_FAULTS)/faulted.odb $(OWN_TCL) scripts/slvt_share.tcl); \
