@@ -181,6 +181,15 @@ existing wires move. Two ways are open, and neither was tried yet:
   release 1.0, so the open outputs, tied inputs and unclocked flip-flops
   raised nothing there. ``constrained``, ``clocks`` and the timing checks
   need a routed database and were not run with spares.
+* ``make own-checks-faults`` on T16's build at commit 29db2cc showed the five
+  release checks failing on their bad inputs, and reported the spare fault
+  as missed, since release 1.2 has no database to fault:
+
+  .. code-block:: text
+
+     FAIL  spare_coverage      no file build/own/fault/spare_group.odb
+     own-checks-faults: spare_coverage did not report '^FAIL +spare_coverage +coverage: [1-9][0-9]* of [0-9]+ cells beyond 20.0 um', see build/own/fault/spare_coverage.log
+
 * No layout picture of the spares is committed, since no database with them
   was kept.
 * The two likely ways forward above are not tested.

@@ -237,7 +237,8 @@ copy of the sources and runs the ECO's `lock`, `design` and `bench` checks
 (`make eco-peak-bench`). With an empty `HOME` in a clean clone of commit
 c3491d0 with an empty build folder, `.ci/run` passed in 1,118 s (19 minutes)
 on an otherwise idle machine, and one of commit fd769b1 in 1,285 s (21
-minutes) beside the detailed routing of T15. Single stages are `make synth`, `make floorplan`, `make place`,
+minutes) beside the detailed routing of T15. On the slower machine of T16,
+one of commit c9c87fb passed in 1,697 s (28 minutes) beside a sign-off run. Single stages are `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco` and `make final` (to the GDS), and
 `make gplace` stops at global placement; each keeps its database under
 `build/flow/` and is rerun only when the content of its inputs changes.
