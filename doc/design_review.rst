@@ -97,9 +97,9 @@ S1      With the toggle handshake, a configuration   high     A four-phase hands
         update requested during a core reset is               acknowledge levels reset to 0. A request that  ``test=ring_reset``
         taken as acknowledged when the core leaves            meets a core reset is served after it (section
         reset, and it is never applied.                       4.3).
-S2      A registered cl_ready cannot know in time    high     The release queue has 20 entries, and cl_ready ``test=short_frames``
-        that the next word is an end tag. It cannot           is low for every word while 18 end tags are
-        refuse a 17th end tag while still taking              outstanding (section 3.4).
+S2      A registered cl_ready cannot know in time    high     The release queue has 20 entries, and the      ``test=short_frames``
+        that the next word is an end tag. It cannot           admission limit refuses words once 18 end
+        refuse a 17th end tag while still taking              tags are outstanding (section 3.4).
         clusters, and a 16-entry queue overflows.
 S3      An asynchronous reset assertion reaches the  high     Three-flop reset synchronizers with both edges ``test=core_reset``
         synchronously reset registers at any point            synchronous. The second stage closes the ports

@@ -107,6 +107,8 @@ arrival runs from 0.328 to 0.396 ns with a mean of 0.364 ns, with the flow's
 extracted parasitics (``make clock-final`` on T14).
 
 Both clocks must run while their resets are asserted (section 5).
+``ring_clk`` may be stopped once the wait of section 6, step 3 has passed, and
+must run during a ring reset and every ring operation.
 
 5 Resets
 ========
@@ -159,8 +161,9 @@ from then.
 
 At power-up the top brings the block into operation in these steps:
 
-#. Start both clocks, and hold ``rst_n`` and ``ring_rst_n`` low for at least
-   four cycles of their clocks.
+#. Start both clocks. Hold ``ring_rst_n`` low for at least four ``ring_clk``
+   cycles, and ``rst_n`` low until at least four ``ring_clk`` cycles after
+   ``ring_rst_n`` was first low.
 #. Release both resets.
 #. Load the ring and give ``ring_update`` (section 6).
 #. Let the merger send an end tag alone, and then its frames.

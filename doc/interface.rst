@@ -47,9 +47,10 @@ Port            Dir   Width Clock      Function
 
 A transfer on a valid/ready pair happens at a rising ``clk`` edge at which
 both are high. ``cl_ready``, ``seg_valid``, ``seg_data``, ``dec_valid`` and
-``dec_data`` are driven straight from registers. Every input meets a register
-before any logic. Once ``seg_valid`` is high it stays high, with
-``seg_data`` unchanged, until the transfer. ``cl_ready`` may fall and rise in
+``dec_data`` are driven straight from registers. Every input except
+``seg_ready`` meets a register before any logic; ``seg_ready`` steers the read
+side of the segment FIFO in the same cycle. Once ``seg_valid`` is high it stays
+high, with ``seg_data`` unchanged, until the transfer. ``cl_ready`` may fall and rise in
 any cycle, independent of ``cl_valid``.
 
 2 Clocks and resets
@@ -185,12 +186,15 @@ these reasons:
   walk of that frame has ended, its last cluster read has been made and the fitter
   has taken its last point. A frame whose slot is still held waits at its first
   word.
-* The admission limit. ``cl_ready`` is low for every word while 18 or more end
-  tags are *outstanding*, that is accepted at the port and not yet released as
-  decisions. Because ``cl_ready`` is registered, up to two further words are
-  taken after the count reaches 18, so at most 20 end tags are ever outstanding
-  and the release queue has 20 entries.
+* The admission limit. End tags are *outstanding* from their acceptance at the
+  port until their decisions are released. The limit refuses a word at edge
+  n + 1 exactly when 18 or more end tags were outstanding after edge n − 1, a
+  decision transferred at edge n counted as released. At most 19 end tags are
+  therefore ever outstanding, and the release queue has 20 entries.
 * The skid buffer is full behind any of the stalls above.
+
+How many words are taken after a stall begins, before ``cl_ready`` falls, is
+free.
 
 Words dropped in discard state (section 2.3) count towards no limit.
 
@@ -230,7 +234,9 @@ Bits (region k at 39*k)   Width  Field
 ------------
 
 After reset the shift register, the shadow register and the working
-configuration hold the values of the following table.
+configuration hold the values of the following table. At power-up this needs
+the core reset to end after the ring reset has acted (Yambio-ZVT integration
+notes, section 5.4).
 
 ================= ==========================
 Field             Default
@@ -262,9 +268,11 @@ synchronized by two flip-flops into the other domain.
 #. The core sees the synchronized request low: it drops the acknowledge.
 
 A request that meets a core reset waits and is served once the core leaves
-reset. A core reset between steps 2 and 4 clears the acknowledge, so the same
-shadow is copied once more after the reset. A ring reset clears the request and
-never causes a copy.
+reset. A core reset before step 3 clears the acknowledge, and the same shadow
+is copied once more after the reset. After step 3 the working configuration
+stays at its defaults. Near step 3 either can happen, and the loader's
+``ring_update`` after every core reset (Yambio-ZVT integration notes, section
+5.2) settles it. A ring reset clears the request and never causes a copy.
 
 ``update_ignored`` is read on ``ring_out`` between shifts (section 4.1).
 
@@ -288,10 +296,10 @@ no entry qualifies, the region is 0 and ``ρ`` is taken as ``first_row[0]``.
 For each kept cluster (the *probe*) the searched window is the group
 immediately before the probe's group, if that group has the probe's side and a
 row exactly one higher than the probe's row. Otherwise the window is empty: at a
-row gap, at the change from side A to side C and after an order error no links
-are made, and none of these is an error apart from the order error's flag. The
-window's *entries* are that group's clusters in arrival order (0 to 47). All
-clusters of the probe's group use the same window.
+row gap, at the change from side A to side C and at a group that makes an
+order error no links are made, and none of these is an error apart from the
+order error's flag. The window's *entries* are that group's clusters in
+arrival order (0 to 47). All clusters of the probe's group use the same window.
 
 5.2 Matches and ranking
 -----------------------
@@ -406,7 +414,8 @@ Bits   Field          Meaning
 31:24  ``row_last``   row of the walk's last cluster
 35:32  ``points``     number of clusters (3 to 8)
 44:36  ``start``      index of the walk's first cluster
-45     ``cut``        the walk was cut by the hop limit
+45     ``cut``        the hop limit ended the walk while it held fewer than
+                      eight clusters and had an unclaimed link
 47:46  ``frame``      bits 1:0 of the frame's decision sequence number
 63:48  --             0
 ====== ============== ======================================================
@@ -415,9 +424,9 @@ Bits   Field          Meaning
 -------------------
 
 Segments leave in walk order, and all segments of a frame leave before any of
-the next frame. The segment FIFO holds 16 words. A segment that finds the FIFO
-full is dropped from the stream, still votes, and adds one to the decision's
-``segment_drops``. With ``seg_ready`` held high no segment is dropped.
+the next frame. The segment FIFO holds 16 words, the word on ``seg_data``
+included. A segment that finds the FIFO full is dropped from the stream, still
+votes, and adds one to the decision's ``segment_drops``. With ``seg_ready`` held high no segment is dropped.
 
 9 Decision
 ==========
@@ -499,8 +508,7 @@ a claim and a claim lookup in the same cycle        the lookup sees claims made 
 ring update acknowledged and a frame's first        the order is settled by the core edge: an update
 word at the same edge                               copied at that edge is used by the next frame
 ring update in flight and a core reset              served after the reset (section 4.3)
-end tag when 18 tags are outstanding                cl_ready falls; up to two words already in flight
-                                                    are taken (section 3.4)
+a word while the admission limit holds              refused at the edge that section 3.4 gives
 segment with the FIFO full                          dropped from the stream, counted, still votes
 two frames on one SRAM (slot hand-over)             never: a slot is free only after its last read
 =================================================== =================================================

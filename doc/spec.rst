@@ -39,8 +39,10 @@ database that changes one behaviour, the rule for the peak of a side
 
 Clusters arrive from the sector merger on ``cl_data`` at up to one word per
 cycle. Each word passes a two-entry skid buffer and the input register before
-any logic. A frame is given one of two slots at its first word, and each kept
-cluster is written to the cluster SRAM of its slot at its index (0 to 511).
+any logic. How many words are taken after a stall begins is not set by these
+three places (Yambio-ZVT interface reference, section 3.4). A frame is given one
+of two slots at its first word, and each kept cluster is written to the cluster
+SRAM of its slot at its index (0 to 511).
 
 The probe stage takes the kept clusters in arrival order. It holds two 48-entry
 register windows, the collecting window for the group now arriving and the
@@ -379,11 +381,9 @@ release                                                              2,304
 The drain takes about 22 cycles at 8 lanes with full windows and less with more
 lanes. A decision is therefore formed at most 2,152 cycles after its end tag.
 
-The input keeps ``cl_ready`` low for every word while 18 or more end tags are
-outstanding. Because ``cl_ready`` is registered, up to two further words can be
-taken, which limits the outstanding end tags to 20 (Yambio-ZVT interface
-reference, section 3.4). The release queue has one entry for each of them, and
-an entry is freed when its decision leaves.
+The admission limit of the input bounds the outstanding end tags (Yambio-ZVT
+interface reference, section 3.4). The release queue has an entry for each of
+them, and an entry is freed when its decision leaves.
 
 5.5 Throughput
 --------------
@@ -411,9 +411,10 @@ cycle. The workload run reports both figures (section 10.2).
 5.6 Ports
 ---------
 
-Each input meets a register before any logic, and each output is driven straight
-from a register. ``cl_ready`` comes from a register behind the two-entry skid
-buffer. The port budgets of the following table count from the mean clock
+Every input except ``seg_ready`` meets a register before any logic; ``seg_ready``
+steers the read side of the segment FIFO in the same cycle. Each output is
+driven straight from a register. ``cl_ready`` comes from a register behind the
+two-entry skid buffer. The port budgets of the following table count from the mean clock
 arrival at the registers of the block. Inputs are driven by
 ``BUFx4_ASAP7_75t_L`` in the constraints. The time left inside is the period
 less the budget and the setup uncertainty, before derates.
