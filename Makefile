@@ -342,17 +342,18 @@ check-reset-rtl:
 	scripts/reset_xcheck.sh rtl
 
 # $(1) item, $(2) folder, $(3) command. Prints the check's last verdict line as
-# one line of the summary; a check without a verdict or with a failing exit fails.
+# one line of the summary; a check without a verdict or with a failing exit
+# fails. OPEN is a miss that signoff/pending lists at its figure.
 define own_check
 	log=$(2)/$(1).log; \
 	$(3) > $$log 2>&1; \
 	code=$$?; \
-	line="$$(grep -E '^(PASS|FAIL) +$(1) ' $$log | tail -n 1)"; \
+	line="$$(grep -E '^(PASS|FAIL|OPEN) +$(1) ' $$log | tail -n 1)"; \
 	status="$${line:0:4}"; \
-	figure="$$(sed -E 's/^(PASS|FAIL) +$(1) +//' <<< "$$line")"; \
+	figure="$$(sed -E 's/^(PASS|FAIL|OPEN) +$(1) +//' <<< "$$line")"; \
 	if [ -z "$$line" ]; then status=FAIL; figure="no verdict, exit $$code, see $$log"; fi; \
 	if [ $$code -ne 0 ]; then status=FAIL; fi; \
-	[ $$status = PASS ] || failed=1; \
+	if [ $$status = FAIL ]; then failed=1; fi; \
 	printf '%-4s  %-18s  %s\n' $$status $(1) "$$figure" | tee -a $(2)/own_checks.txt
 endef
 
@@ -410,7 +411,8 @@ own-checks-faults:
 # cells of release 1.2. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the figures. The own checks run whatever the verdict, and
 # a non-zero exit of signoff or a failed own check fails the target at the
-# end. Sign-off holds the committed views equal to the built ones.
+# end, while an own check's miss listed in signoff/pending is reported as open.
+# Sign-off holds the committed views equal to the built ones.
 signoff:
 	@release=0; \
 	$(MAKE) --no-print-directory release-signoff || release=1; \
@@ -418,9 +420,12 @@ signoff:
 	$(MAKE) --no-print-directory eco-peak-signoff || eco=1; \
 	spare=0; \
 	$(MAKE) --no-print-directory spare-signoff || spare=1; \
-	echo "signoff: release 1.0 $$([ $$release -eq 0 ] && echo passed || echo failed)," \
-	     "release 1.1 (eco_peak) $$([ $$eco -eq 0 ] && echo passed || echo failed)," \
-	     "release 1.2 (spare) $$([ $$spare -eq 0 ] && echo passed || echo failed)"; \
+	outcome() { if [ $$1 -ne 0 ]; then echo failed; \
+	            elif grep -q '^OPEN' build/signoff/summary_$$2.txt; then echo "open (listed misses)"; \
+	            else echo passed; fi; }; \
+	echo "signoff: release 1.0 $$(outcome $$release zvt)," \
+	     "release 1.1 (eco_peak) $$(outcome $$eco eco_peak)," \
+	     "release 1.2 (spare) $$(outcome $$spare spare)"; \
 	[ $$release -eq 0 ] && [ $$eco -eq 0 ] && [ $$spare -eq 0 ]
 
 # Views, sign-off and own checks of one release. $(1) name of its logs, $(2)
@@ -440,7 +445,7 @@ define release_signoff
 	{ echo "signoff  exit $$status  $${verdict:-no verdict line}"; cat $(5)/own_checks.txt; } \
 	  > build/signoff/summary_$(1).txt; \
 	cat build/signoff/summary_$(1).txt; \
-	[ $$status -eq 0 ] && [ "$$(grep -c '^PASS' $(5)/own_checks.txt)" -eq $(8) ]
+	[ $$status -eq 0 ] && [ "$$(grep -c -E '^(PASS|OPEN)' $(5)/own_checks.txt)" -eq $(8) ]
 endef
 
 # Release 1.0 alone

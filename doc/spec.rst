@@ -498,15 +498,22 @@ therefore restores the loaded configuration without shifting the ring again.
 -----------
 
 The outline is a rectangle of about 1.6:1 with the long edge to the north, sized
-for 53% starting utilization. At 12 lanes the estimated 50,000 cells take about
-6,000 um² and the eight SRAMs 7,022 um². The core is then about
-(6,000 + 7,022) / 0.53 ≈ 24,600 um², close to 198 × 124 um. The outline is
+for 53% starting utilization. Starting utilization is the cell area of the
+netlist that placement starts from, with the scan flops swapped in, the tie
+cells added and the SRAMs included, over the core area. At 12 lanes the
+estimated 50,000 cells take about 6,000 um² and the eight SRAMs 7,022 um². The
+core is then about (6,000 + 7,022) / 0.53 ≈ 24,600 um², close to 198 × 124 um. The outline is
 recomputed from the trial synthesis at the same utilization and aspect ratio and
 is fixed at RTL freeze, when it joins the limits of the specification.
 
-The trial synthesis at 8 lanes (13,916 um² of cells) gives a core of
-206.0 × 128.8 um and a die of 210.3 × 133.1 um. The outline is fixed from it
-at RTL freeze.
+The trial synthesis at 8 lanes (13,916 um² of cells and SRAMs) gave a core of
+206.0 × 128.8 um (26,525 um²) and a die of 210.3 × 133.1 um, which were fixed
+at RTL freeze. That sizing counted the synthesized netlist, before the scan
+flops and the tie cells. The netlist that placement starts from holds
+14,836 um², 795 um² more than its synthesis, and fills 55.9% of the core, so
+the target is missed by 2.9 points (run T17). A core for 53% would be about
+28,000 um² and its die about 29,500 um², above the die area that the limits
+hold. The outline is locked, and the miss stands in ``signoff/pending``.
 
 7.2 Regions
 -----------
@@ -801,7 +808,7 @@ is one flat level.
 =================================================== ====================================
 Check                                               Limit
 =================================================== ====================================
-starting utilization                                53%
+starting utilization after scan insertion           53% ± 1 point
 SLVT cells                                          at most 28% of cells
 sliced register displacement after routing          at most 2 um from the scripted site
 scan shift simulation through each chain            each chain shifts end to end

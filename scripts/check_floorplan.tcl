@@ -48,18 +48,22 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # Reporting
 # ==============================================================================
 
+source [file join [file dirname [info script]] pending.tcl]
+
 namespace eval ::check {
   variable failed 0
   variable passed 0
+  variable open   0
 }
 
 proc ::check::line {status item figure} {
   variable failed
   variable passed
-  if {$status eq "PASS"} {
-    incr passed
-  } else {
-    incr failed
+  variable open
+  switch $status {
+    PASS    { incr passed }
+    OPEN    { incr open }
+    default { incr failed }
   }
   puts [format "%-4s  %-20s  %s" $status $item $figure]
 }
@@ -240,30 +244,42 @@ foreach inst [$block getInsts] {
 # Utilization
 # ==============================================================================
 
-# Cell area of the synthesized netlist, SRAMs included, over the core area, as
-# the floorplan's utilization counts it
+# Cell area of the netlist that placement starts from, scan flops, tie cells
+# and SRAMs included, over the core area. A miss listed in signoff/pending at
+# this figure is open.
 ::check::item utilization {
-  set synth_file [file join $results_dir 1_synth.odb]
-  if {![file exists $synth_file]} {
-    error "no file $synth_file"
+  set floorplan_file [file join $results_dir 2_floorplan.odb]
+  if {![file exists $floorplan_file]} {
+    error "no file $floorplan_file"
   }
-  set synth_db [odb::dbDatabase_create]
-  odb::read_db $synth_db $synth_file
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_file
+  set floorplan_block [[$floorplan_db getChip] getBlock]
   set cell_area 0.0
-  foreach inst [[[$synth_db getChip] getBlock] getInsts] {
-    set master    [$inst getMaster]
+  foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    set class  [$master getType]
+    if {$class in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $class]} {
+      continue
+    }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set synth_dbu [[[$synth_db getChip] getBlock] getDbUnitsPerMicron]
-  set dbu       [$block getDbUnitsPerMicron]
-  set cell_area [expr {$cell_area / $synth_dbu / $synth_dbu}]
+  set floorplan_dbu [$floorplan_block getDbUnitsPerMicron]
+  set dbu           [$block getDbUnitsPerMicron]
+  set cell_area [expr {$cell_area / $floorplan_dbu / $floorplan_dbu}]
   set core_area [expr {double([$core dx]) / $dbu * [$core dy] / $dbu}]
   set percent   [expr {100.0 * $cell_area / $core_area}]
+  set met       [expr {abs($percent - $target_utilization) <= $utilization_margin}]
+  set status    [pending_status utilization $met [format "%.1f%%" $percent]]
   set figure    [format "%.1f%% (%.0f um2 of cells over %.0f um2 of core, target %.0f%% +- %.1f)" \
                    $percent $cell_area $core_area $target_utilization $utilization_margin]
-  ::check::line [expr {abs($percent - $target_utilization) <= $utilization_margin ? "PASS" : "FAIL"}] \
-    utilization $figure
-  odb::dbDatabase_destroy $synth_db
+  if {$status eq "OPEN"} {
+    append figure ", listed in signoff/pending"
+  } elseif {$status eq "FAIL" && [pending_figure utilization] ne ""} {
+    append figure ", signoff/pending lists [pending_figure utilization]"
+  }
+  ::check::line $status utilization $figure
+  odb::dbDatabase_destroy $floorplan_db
 }
 
 # ==============================================================================
@@ -707,5 +723,5 @@ set chains [dict create]
 # Verdict
 # ==============================================================================
 
-puts "check_floorplan: $::check::passed passed, $::check::failed failed"
+puts "check_floorplan: $::check::passed passed, $::check::open open, $::check::failed failed"
 exit [expr {$::check::failed > 0}]

@@ -13,9 +13,12 @@ if {[info exists ::env(ZVT_SYNTH_ODB)] && $::env(ZVT_SYNTH_ODB) ne ""} {
   set synthesis $::env(ZVT_SYNTH_ODB)
 }
 
+source [file join [file dirname [info script]] pending.tcl]
+
+# An OPEN verdict is a miss listed in signoff/pending and does not fail
 proc verdict {status item figure} {
   puts [format "%-4s  %-12s  %s" $status $item $figure]
-  if {$status ne "PASS"} {
+  if {$status eq "FAIL"} {
     exit 1
   }
 }
@@ -59,12 +62,24 @@ if {$core_area <= 0.0} {
 }
 
 # Utilization
-# The outline is made from the synthesized netlist, SRAMs included, so that
-# netlist is judged. The floorplan stage then swaps in the scan flops and adds
-# tie cells, which the figure gives beside it.
+# Placement starts from the floorplan's netlist, with the scan flops swapped in
+# and the tie cells added, so that netlist is judged. The synthesized netlist,
+# from which the outline was sized, is given beside it.
 set synth_area     [cell_area [[$synth_db getChip] getBlock]]
 set floorplan_area [cell_area $block]
-set percent        [expr {100.0 * $synth_area / $core_area}]
-set status         [expr {abs($percent - $target_percent) <= $margin_percent ? "PASS" : "FAIL"}]
-verdict $status utilization [format "%.1f%% (%.0f um2 synthesized over %.0f um2 of core), %.1f%% with scan flops and tie cells, target %.0f%% +- %.1f" \
-  $percent $synth_area $core_area [expr {100.0 * $floorplan_area / $core_area}] $target_percent $margin_percent]
+set percent        [expr {100.0 * $floorplan_area / $core_area}]
+set figure         [format "%.1f%%" $percent]
+set met            [expr {abs($percent - $target_percent) <= $margin_percent}]
+if {[catch {pending_status utilization $met $figure} status]} {
+  verdict FAIL utilization $status
+}
+set text [format "%s (%.0f um2 with scan flops and tie cells over %.0f um2 of core), %.1f%% synthesized, target %.0f%% +- %.1f" \
+  $figure $floorplan_area $core_area [expr {100.0 * $synth_area / $core_area}] $target_percent $margin_percent]
+if {$status eq "OPEN"} {
+  append text ", listed in signoff/pending"
+} elseif {$status eq "FAIL" && $met} {
+  append text ", met, but signoff/pending still lists a miss"
+} elseif {$status eq "FAIL" && [pending_figure utilization] ne ""} {
+  append text ", signoff/pending lists [pending_figure utilization]"
+}
+verdict $status utilization $text

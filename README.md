@@ -43,7 +43,7 @@ the two copies of the same file was not found (runs/bench.rst).
 | Hold, every mode and corner | no violation | +3.8 ps at the least (FF, both modes); +12.2 ps at SS | T14 sign-off |
 | DRC, LVS, routing | clean, no class beyond a stock block's | DRC 0 markers, LVS and routing PASS (SRAMs as black boxes) | T14 sign-off |
 | Placed cells | about 50,000 | 51,228 synthesized, 59,318 placed with the tree, buffers and taps | T14 sign-off |
-| Starting utilization | 53% | 52.9% | T14, `make own-checks` |
+| Starting utilization | 53% of the core, scan flops and tie cells included | 55.9%, a miss listed in signoff/pending: the outline was sized on the synthesized netlist (52.9%) and is locked | T17, `make own-checks` |
 | Outline | about 1.6:1, long edge north; die at most 27,990 um² | die 210.276 x 133.110 um (27,990 um²), fixed in flow/config.mk | T14 sign-off |
 | SLVT share | at most 28% of cells | 3.28% | T14, `make own-checks` |
 | Static IR drop | at most 3% (block's own design share 1.5%) | 1.06% (7.42 mV) on VDD, 1.10% (7.67 mV) on VSS | T14 sign-off |
@@ -77,15 +77,21 @@ gave
 
     SIGNOFF PASS zvt: 31 passed; not applicable: frozen, antenna, levels
 
-signoff/pending is empty. Continuous integration checks the bench, mutants
+signoff/pending lists one miss, starting utilization (see below), so the
+block is not signed off in full. Continuous integration checks the bench, mutants
 and coverage, the RTL assertions from random register starts, and the
 globally placed design's constraints, floorplan and scan chains.
 
 RTL freeze: the RTL is frozen at commit 5304b77, whose one change (a reset on
 the follower's walk length and hop count) the four-state reset run on the
 netlist asked for. The outline is fixed in flow/config.mk (`DIE_AREA`,
-`CORE_AREA`) at the trial synthesis's 53% starting utilization and 1.6:1, and
-the locked limits hold it as a goal. An RTL change from here on needs a
+`CORE_AREA`) at 1.6:1, and the locked limits hold it as a goal. It was sized
+for 53% on the trial synthesis before scan insertion. The netlist that
+placement starts from, with its scan flops and tie cells, fills 55.9% of the
+core (run T17), outside the own check's margin of one point. Meeting 53% would
+take a die of about 29,500 um², above the locked 27,990 um², so the miss
+stands in signoff/pending and `make own-checks` reports it as open
+(specification, section 7.1). An RTL change from here on needs a
 reason from a report, a review or a failing test.
 
 ### Release 1.0
@@ -252,7 +258,11 @@ included, builds the hand-off views, runs `signoff run` on it in both modes
 at SS, TT and FF, runs the own checks (`make own-checks`: starting
 utilization, SLVT share, sliced register displacement, scan shift through
 every chain and the four-state reset run on the final netlist), and writes
-`build/signoff/summary_zvt.txt`. `make eco-peak-signoff` then builds and
+`build/signoff/summary_zvt.txt`. An own check that misses at the figure that
+signoff/pending lists for it reports OPEN and does not fail the target, and
+the summary says so; any other figure fails, as does a listed row under which
+the check passes. The floorplan check of CI treats starting utilization the
+same way. `make eco-peak-signoff` then builds and
 signs off release 1.1 on that database: the ECO script and the finishing
 stage into `build/eco_peak/flow/`, the patched RTL's synthesis, the views,
 `signoff run` of `signoff/zvt_eco_peak.toml` and the own checks on the ECO's
