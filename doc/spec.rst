@@ -744,28 +744,33 @@ valid/ready rules and the closed ports during reset, and a watchdog ends a run
 that stops making progress. Segments lost under ``seg_ready`` stalls are checked
 against the ``segment_drops`` count. The runs are listed in the following table.
 
-====================== ==========================================================================
-Run                    Stimulus
-====================== ==========================================================================
-``test=workload``      a long run of mixed frames with windows of at most ``LANES`` entries
-                       and ``seg_ready`` high
-``test=core_reset``    core resets alone in mid-frame, with ring updates requested during the
-                       reset, after odd and even numbers of updates, and a word offered in the
-                       first cycle after each reset
-``test=ring_reset``    ring resets alone during traffic, after odd and even numbers of updates,
-                       with a ring access in the first ring cycle after each reset
-``test=truncation``    frames that reach the hop limit, including frames of failing
-                       two-cluster walks that need more than 1,024 hops
-``test=ring_update``   ring updates that land while a frame is walked
-``test=seg_stall``     random and long stalls on ``seg_ready``, with a full segment FIFO
-``test=dense``         rows of more than ``LANES`` candidates at every row change
-``test=short_frames``  short frames back to back up to the admission limit
-``test=two_sided``     frames of both sides with row gaps
-``test=odd_even``      odd and even frame sizes back to back, empty and one-sided frames, votes
-                       of consecutive frames to one histogram word
-``test=fit_regions``   segments inside one region and across region boundaries, intercepts
-                       out of range
-====================== ==========================================================================
+================================ ==========================================================================
+Run                              Stimulus
+================================ ==========================================================================
+``test=workload``                a long run of mixed frames with windows of at most ``LANES`` entries
+                                 and ``seg_ready`` high
+``test=core_reset``              core resets alone in mid-frame, with ring updates requested during the
+                                 reset, after odd and even numbers of updates, and a word offered in the
+                                 first cycle after each reset
+``test=ring_reset``              ring resets alone during traffic, after odd and even numbers of updates,
+                                 with a ring access in the first ring cycle after each reset
+``test=truncation``              frames that reach the hop limit, including frames of failing
+                                 two-cluster walks that need more than 1,024 hops
+``test=ring_update``             ring updates that land while a frame is walked
+``test=seg_stall``               random and long stalls on ``seg_ready``, with a full segment FIFO
+``test=dense``                   rows of more than ``LANES`` candidates at every row change
+``test=dense +shift_rounds=8``   release 1.1's run of the dense case, followed by eight rounds of an end
+                                 tag and three frames at one word per cycle after both resets, each
+                                 round ending in a 600-cycle scan shift with ``rst_n`` high while the
+                                 last frame is still walked, and then the case's frames checked after a
+                                 reset
+``test=short_frames``            short frames back to back up to the admission limit
+``test=two_sided``               frames of both sides with row gaps
+``test=odd_even``                odd and even frame sizes back to back, empty and one-sided frames, votes
+                                 of consecutive frames to one histogram word
+``test=fit_regions``             segments inside one region and across region boundaries, intercepts
+                                 out of range
+================================ ==========================================================================
 
 Every run that sees a decision prints ``FIGURE decision_latency N``. The
 workload run prints ``FIGURE cycles_per_kcluster N``, which is 1,000 times the
@@ -785,7 +790,13 @@ The RTL carries immediate assertions, which fail a run when they fire:
 * no SRAM is accessed twice in one cycle
 * at most 20 end tags are outstanding
 
-Each assertion is checked only while the core reset is low. The reset
+Each assertion is checked only in functional mode (``scan_en`` and
+``test_mode`` low) and while the core reset is low. In shift mode every clock
+gate is open on its test enable and the SRAM wrappers hold their chip enables
+low, so the registers take values that no functional sequence makes, and in
+``test_mode`` the core reset follows ``rst_n``. Release 1.0's RTL qualifies its
+assertions by the core reset alone, and release 1.1's sources add the mode to
+each of them as a patch, which leaves release 1.1's netlist as it was. The reset
 synchronizer has no clear, so a simulation that starts its registers at random
 holds the assertions off until three core clock edges have passed with
 ``rst_n`` low, after which the synchronized reset is known.

@@ -42,7 +42,7 @@
       "+test=truncation",
       "+test=ring_update",
       "+test=seg_stall",
-      "+test=dense",
+      "+test=dense +shift_rounds=8",
       "+test=short_frames",
       "+test=two_sided",
       "+test=odd_even",

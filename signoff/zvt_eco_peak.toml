@@ -122,7 +122,8 @@ name   = "mirrored_sram"
 build  = "openroad -exit -no_init tests/faults/mirror_sram.tcl"
 command = "make check-floorplan -o gplace"
 says   = "FAIL  macro_orientation"
-needs  = ["build/flow/results/asap7/zvt/base/3_3_place_gp.odb", "build/flow/results/asap7/zvt/base/1_synth.odb"]
+needs  = ["build/flow/results/asap7/zvt/base/3_3_place_gp.odb", "build/flow/results/asap7/zvt/base/2_floorplan.odb",
+          "build/flow/results/asap7/zvt/base/1_synth.odb"]
 
 # The bench must catch a patch that keeps a one-vote bin as a peak
 [[fault]]
