@@ -433,6 +433,10 @@ The following items are open at release 1.0 and concern the top:
 * Frames sent back to back are paced by the follower's walk, at 1,300 cycles
   per 1,000 clusters on the workload, against 1,000 within a frame (Yambio-ZVT
   block specification, section 5.5).
+* In a simulation of release 1.0's RTL the assertions are live in shift mode
+  and can stop a run during a shift with ``rst_n`` high, although nothing that
+  they guard is needed then. Release 1.1's sources check them in functional
+  mode only (Yambio-ZVT block specification, section 10.3).
 
 12 Release 1.1
 ==============
