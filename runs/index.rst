@@ -57,8 +57,8 @@ T15   8         sign-off     +10.2    0         +3.8         0          0     13
                 releases
                 PASS)
 S1    8         spare stage  --       --        --           --         510   13,899     51,228
-                (stopped in                                             (first                   + 735
-                routing)                                                pass)
+                (stopped in                                                                      + 735
+                routing)
 T16   8         sign-off     +10.2    0         +3.8         0          0     13,899     51,228
                 (releases                       (FF)                                     (+ 8 in
                 1.0, 1.1                                                                 1.1)
@@ -66,6 +66,12 @@ T16   8         sign-off     +10.2    0         +3.8         0          0     13
 S2    8         spare stage  --       --        --           --         268   13,899     51,228
                 (routing                                                                         + 735
                 failed)
+T17   8         sign-off     +10.2    0         +3.8         0          0     13,899     51,228
+                (releases                       (FF)                                     (+ 8 in
+                1.0, 1.1                                                                 1.1)
+                PASS; own
+                check
+                open)
 ===== ========= ============ ======== ========= ============ ========== ===== ========== ========
 
 Area is the synthesized cell area and cells the synthesized cells that were
@@ -102,7 +108,12 @@ S1 and S2 are the trials of release 1.2's spare stage, on release 1.0's
 routed database and on release 1.1's final one, and T16 is a rebuild of
 releases 1.0 and 1.1 from an empty folder on a slower machine
 (runs/spare.rst). The DRC column of S1 and S2 gives the detailed router's
-violations on the tie nets, and neither reached sign-off.
+violations on the tie nets, after the first pass for S1, and neither reached sign-off.
+
+T17 rebuilt releases 1.0 and 1.1 from an empty folder and signed them off
+again with release 1.1's assertions checked in functional mode only and with
+starting utilization judged after scan insertion, which the own check
+reports as a listed miss (runs/defects.rst).
 
 The testbench figures, the mutant counts and coverage are recorded in
 runs/bench.rst.

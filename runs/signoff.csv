@@ -28,6 +28,6 @@ zvt_eco_peak,max_delays_ns,0.941
 zvt_eco_peak,period_ns,0.941
 zvt_eco_peak,power_mw,84.6777
 zvt_eco_peak,setup_slack_ns,0.010247
-zvt_eco_peak,synth_cells,51547
+zvt_eco_peak,synth_cells,51379
 zvt_eco_peak,timed_endpoints,44816
 zvt_eco_peak,wire_length_um,306426

@@ -62,25 +62,31 @@ the two copies of the same file was not found (runs/bench.rst).
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. The last `make signoff` (T15, commit
-fd769b1) built both from an empty folder and signed off both, with every own
-check passing on both databases (runs/eco_peak.rst). For release 1.0 it
-repeated the closing build T14, described here. One `make signoff` (T14, commit ec59f41) built
-the block at full size from RTL to GDS at 941 ps, ECO round included, and
-built the hand-off views, which equalled the committed ones byte for byte.
-The whole `signoff run` gave
+The `signoff` command passes releases 1.0 and 1.1, but the block is not
+signed off in full: the own check of starting utilization, judged on the
+netlist that placement starts from, misses at 55.9% against 53% and stands
+in signoff/pending (see below). The other four own checks pass on both
+databases.
 
-    SIGNOFF PASS zvt: 30 passed; not applicable: frozen, antenna, levels, record
-
-with every own check passing, and `signoff run --release` on the same build
-gave
+One `make signoff` (T14, commit ec59f41) built the block at full size from
+RTL to GDS at 941 ps, ECO round included, and built the hand-off views,
+which equalled the committed ones byte for byte; the whole `signoff run`
+and `signoff run --release` gave `SIGNOFF PASS zvt: 30 passed` and `31
+passed`. T15 (commit fd769b1) rebuilt it from an empty folder byte for byte
+and signed off release 1.1 on it (runs/eco_peak.rst). The latest build, T17,
+rebuilt both releases from an empty folder at commit 9099782, and their
+sign-offs ran at commit f4200aa with release 1.1's mended sources and the
+new utilization check (runs/defects.rst):
 
     SIGNOFF PASS zvt: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS zvt_eco_peak: 31 passed; not applicable: antenna, levels, record
 
-signoff/pending lists one miss, starting utilization (see below), so the
-block is not signed off in full. Continuous integration checks the bench, mutants
-and coverage, the RTL assertions from random register starts, and the
-globally placed design's constraints, floorplan and scan chains.
+Release 1.0's `record` found T14's 18 figures again, and `signoff run
+--release` on the same build gave `SIGNOFF PASS zvt: 31 passed` and `SIGNOFF
+PASS zvt_eco_peak: 32 passed`. Continuous integration
+checks the bench, mutants and coverage, the RTL assertions from random
+register starts, and the globally placed design's constraints, floorplan
+and scan chains.
 
 RTL freeze: the RTL is frozen at commit 5304b77, whose one change (a reset on
 the follower's walk length and hop count) the four-state reset run on the
@@ -135,6 +141,9 @@ Open at release 1.0:
 - The sustained rate of frames sent back to back is paced by the walk (a walk
   of L clusters costs L + 1 cycles), at 1,300 cycles per 1,000 clusters on the
   workload; the specification's section on throughput gives the reason.
+- Release 1.0's RTL checks its assertions in shift mode too, where a shift
+  with `rst_n` high can fire one; release 1.1's sources check them in
+  functional mode only.
 
 ### Release 1.1
 
@@ -149,38 +158,49 @@ the patches in `eco/` are applied by make to a copy of the sources, and
 Its sign-off configuration is `signoff/zvt_eco_peak.toml`, with the same
 limits, a `[frozen]` table on release 1.0's database and the ECO's own goals.
 
+Release 1.1's sources also carry `eco/shift_assert_rtl.patch`, which checks
+every RTL assertion only in functional mode (`scan_en` and `test_mode` low).
+In `test_mode` the core reset follows `rst_n`, and a shift with `rst_n` high
+gave register states that fired an assertion. `eco/shift_assert_bench.patch`
+adds rounds of traffic and scan shifts to the bench's `dense` run, which fails
+without the RTL patch. The layout is not resynthesized and stays as it was,
+and its sign-off proves its netlist equal to the patched RTL.
+
 Release 1.1's targets are compared with its results in the following table,
-all from run T15 (commit fd769b1), the sign-off of the ECO on release 1.0's
-database that the same `make signoff` built (runs/eco_peak.rst).
+all from run T17, the sign-off of the ECO on release 1.0's database at commit
+f4200aa with the mended sources (runs/defects.rst). T15 (commit fd769b1,
+runs/eco_peak.rst) gave the same figures but two: 51,547 synthesized cells,
+and starting utilization judged then on the synthesized netlist.
 
 | Target | Specification or goal | Result | Run |
 |---|---|---|---|
-| Whole sign-off, both modes at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS zvt_eco_peak: 31 passed`; not applicable: antenna, levels, record | T15 |
-| Core clock, setup at SS, `func` | 941 ps, WNS at least 0 | +10.2 ps (TT +178.8, FF +263.1), as release 1.0 | T15 sign-off |
-| Hold, every mode and corner | no violation | +3.8 ps at the least (FF, both modes); +12.2 ps at SS | T15 sign-off |
-| DRC, LVS, routing | clean, no class beyond a stock block's | DRC 0 markers, LVS and routing PASS (SRAMs as black boxes) | T15 sign-off |
-| Cells added | at most 8 (goal) | 8 | T15 `frozen` |
-| Cells removed, resized, moved | none (goals) | 0, 0, 0 | T15 `frozen` |
-| Nets rerouted | at most 40 (goal) | 40 | T15 `frozen` |
-| Release 1.0 kept | ports, pins, pin order, outline, clock tree, placement | 0 changes to each | T15 `frozen` |
-| Equivalence | final netlist equal to the patched RTL | PASS against the patched RTL and its synthesis (51,547 cells) | T15 sign-off |
-| Static IR drop | at most 3% | 1.06% (7.42 mV) on VDD, 1.10% (7.67 mV) on VSS | T15 sign-off |
-| Power | reported | 84.7 mW at TT on the workload | T15 sign-off |
-| Own checks | utilization, SLVT share, slices, scan, four-state reset | all five pass: 52.9%, 3.28% SLVT of 59,326 cells, slices within 0.054 um, eight chains shift, no unknown output | T15, `make eco-peak-signoff` |
-| Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | T15 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 85% (17 of 20) | T15 sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | T15 sign-off |
-| Views | LEF and pin table equal release 1.0's | LEF and pin table equal; the twelve models equal to `views/eco_peak/` | T15 `rebuilt` |
+| Whole sign-off, both modes at SS, TT and FF | `SIGNOFF PASS` | `SIGNOFF PASS zvt_eco_peak: 31 passed`; not applicable: antenna, levels, record | T17 |
+| Core clock, setup at SS, `func` | 941 ps, WNS at least 0 | +10.2 ps (TT +178.8, FF +263.1), as release 1.0 | T17 sign-off |
+| Hold, every mode and corner | no violation | +3.8 ps at the least (FF, both modes); +12.2 ps at SS | T17 sign-off |
+| DRC, LVS, routing | clean, no class beyond a stock block's | DRC 0 markers, LVS and routing PASS (SRAMs as black boxes) | T17 sign-off |
+| Cells added | at most 8 (goal) | 8 | T17 `frozen` |
+| Cells removed, resized, moved | none (goals) | 0, 0, 0 | T17 `frozen` |
+| Nets rerouted | at most 40 (goal) | 40 | T17 `frozen` |
+| Release 1.0 kept | ports, pins, pin order, outline, clock tree, placement | 0 changes to each | T17 `frozen` |
+| Equivalence | final netlist equal to the patched RTL | PASS against the patched RTL and its synthesis (51,379 cells) | T17 sign-off |
+| Static IR drop | at most 3% | 1.06% (7.42 mV) on VDD, 1.10% (7.67 mV) on VSS | T17 sign-off |
+| Power | reported | 84.7 mW at TT on the workload | T17 sign-off |
+| Own checks | utilization, SLVT share, slices, scan, four-state reset | four pass: 3.28% SLVT of 59,326 cells, slices within 0.054 um, eight chains shift, no unknown output; utilization open at 55.9% (listed miss) | T17, `make eco-peak-signoff` |
+| Gate-level bench | every run on the synthesized and the final netlist | 24 of 24 | T17 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 85% (17 of 20) | T17 sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | T17 sign-off |
+| Views | LEF and pin table equal release 1.0's | LEF and pin table equal; the twelve models equal to `views/eco_peak/` | T17 `rebuilt` |
 
 What changed for the top is given in the integration notes, section 12: the
 meaning of `no_peak`, and the twelve timing models of release 1.1 in
 `views/eco_peak/`. The abstract, the pin table, the outline, the power grid
 and the port timing are release 1.0's.
 
-On T15's build, `signoff run --release` gave `SIGNOFF PASS zvt: 31 passed`
-and `SIGNOFF PASS zvt_eco_peak: 32 passed` (runs/eco_peak.rst, section 4).
-Release 1.1 is commit fd769b1 with the records after it; the ECO's figures
-all come from T15 at that commit.
+On T15's build and again on T17's, `signoff run --release` gave `SIGNOFF
+PASS zvt: 31 passed` and `SIGNOFF PASS zvt_eco_peak: 32 passed`
+(runs/eco_peak.rst, section 4; runs/defects.rst). Release 1.1 was commit
+fd769b1, and its sources carry the assertion patches since commit f4200aa,
+which changed no cell or wire of its layout.
 
 Open at release 1.1: the items of release 1.0 above, and
 
@@ -244,7 +264,9 @@ copy of the sources and runs the ECO's `lock`, `design` and `bench` checks
 c3491d0 with an empty build folder, `.ci/run` passed in 1,118 s (19 minutes)
 on an otherwise idle machine, and one of commit fd769b1 in 1,285 s (21
 minutes) beside the detailed routing of T15. On the slower machine of T16,
-one of commit c9c87fb passed in 1,697 s (28 minutes) beside a sign-off run. Single stages are `make synth`, `make floorplan`, `make place`,
+one of commit c9c87fb passed in 1,697 s (28 minutes) beside a sign-off run,
+and one of commit f4200aa in 951 s (16 minutes) beside the detailed routing
+of T17. Single stages are `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco` and `make final` (to the GDS), and
 `make gplace` stops at global placement; each keeps its database under
 `build/flow/` and is rerun only when the content of its inputs changes.
